@@ -9,6 +9,22 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 SYNTH_DIR := build/synth
 CI_DIR := build/ci
 
+# CONTENT OF INPUTS
+# A target that lists its inputs in NAME.inputs depends on that file alone.
+# The file holds their checksums and is rewritten only when one changes, so
+# a fresh checkout with new dates rebuilds nothing whose inputs are the same.
+.PHONY: content-force
+content-force:
+
+define content_sums
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out content-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+%.inputs: content-force
+	$(content_sums)
+
 # The flow reads the synthesized netlists and the functional constraints.
 NETLIST_txc_slice := $(SYNTH_DIR)/txc_slice/synth.v
 NETLIST_txc_top := $(SYNTH_DIR)/txc_top/synth.v
@@ -31,12 +47,14 @@ help:
 synth-slice: $(SYNTH_DIR)/txc_slice/synth.v
 synth-top: $(SYNTH_DIR)/txc_top/synth.v
 
-$(SYNTH_DIR)/txc_slice/synth.v: $(SLICE_RTL) constraints/txc_slice.func.sdc tools/synth.tcl
+$(SYNTH_DIR)/txc_slice.inputs: $(SLICE_RTL) constraints/txc_slice.func.sdc tools/synth.tcl
+$(SYNTH_DIR)/txc_slice/synth.v: $(SYNTH_DIR)/txc_slice.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTH) txc_slice $(@D) constraints/txc_slice.func.sdc $(SLICE_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/cells.txt
 
-$(SYNTH_DIR)/txc_top/synth.v: $(TOP_RTL) constraints/txc_top.func.sdc tools/synth.tcl
+$(SYNTH_DIR)/txc_top.inputs: $(TOP_RTL) constraints/txc_top.func.sdc tools/synth.tcl
+$(SYNTH_DIR)/txc_top/synth.v: $(SYNTH_DIR)/txc_top.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTH) txc_top $(@D) constraints/txc_top.func.sdc $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/cells.txt

@@ -23,3 +23,6 @@ check-four-state-slice:
 check-four-state-top:
 	$(CHECK_ENV) bash tools/four_state.sh txc_top $(CHECKS_DIR)/four_state_top_rtl rtl
 	$(CHECK_ENV) bash tools/four_state.sh txc_top $(CHECKS_DIR)/four_state_top_netlist netlist $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
+
+# OWN SIGN-OFF SCRIPTS
+-include $(sort $(wildcard checks/*.mk))

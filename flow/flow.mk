@@ -54,7 +54,8 @@ define run_stage
 endef
 
 # RULES
-$(RULES_FILE): $(FLOW_ROOT)/rules/rules.tcl $(FLOW_ROOT)/lib/kit.tcl
+$(RULES_FILE:.tcl=.inputs): $(FLOW_ROOT)/rules/rules.tcl $(FLOW_ROOT)/lib/kit.tcl
+$(RULES_FILE): $(RULES_FILE:.tcl=.inputs)
 	$(need_pnr)
 	@mkdir -p $(dir $@)
 	RULES_MODE=derive $(PNR) $(FLOW_ROOT)/rules/rules.tcl > $(FLOW_BUILD)/rules/derive.log 2>&1 \
@@ -62,31 +63,40 @@ $(RULES_FILE): $(FLOW_ROOT)/rules/rules.tcl $(FLOW_ROOT)/lib/kit.tcl
 	@grep '^RULES' $(FLOW_BUILD)/rules/derive.log
 
 # STAGES
+# Each stage depends on a list of its inputs' checksums, which changes only
+# when their content does (see the Makefile).
 # Arguments: block, extra inputs of the floorplan.
 define block_stages
-$(FLOW_BUILD)/$(1)/floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_LIB) $(2) \
+$(FLOW_BUILD)/$(1)/floorplan.inputs: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_LIB) $(2) \
   $(FLOW_ROOT)/$(1)/setup.tcl $(FLOW_ROOT)/$(1)/floorplan.tcl $(FLOW_ROOT)/$(1)/pdn.tcl $(FLOW_ROOT)/scan/swap.tcl
+$(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.inputs
 	$$(call run_stage,$(1),floorplan,floorplan)
 
-$(FLOW_BUILD)/$(1)/place.odb: $(FLOW_BUILD)/$(1)/floorplan.odb $(FLOW_ROOT)/$(1)/place.tcl $(FLOW_ROOT)/scan/stitch.tcl
+$(FLOW_BUILD)/$(1)/place.inputs: $(FLOW_BUILD)/$(1)/floorplan.odb $(FLOW_ROOT)/$(1)/place.tcl $(FLOW_ROOT)/scan/stitch.tcl
+$(FLOW_BUILD)/$(1)/place.odb: $(FLOW_BUILD)/$(1)/place.inputs
 	$$(call run_stage,$(1),place,place)
 
-$(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/place.odb $(FLOW_ROOT)/$(1)/clock.tcl
+$(FLOW_BUILD)/$(1)/cts.inputs: $(FLOW_BUILD)/$(1)/place.odb $(FLOW_ROOT)/$(1)/clock.tcl
+$(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.inputs
 	$$(call run_stage,$(1),clock,cts)
 
-$(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/cts.odb $(FLOW_ROOT)/$(1)/route.tcl $(FLOW_ROOT)/steps/route.tcl $(PRE_GLOBAL_ROUTE_TCL)
+$(FLOW_BUILD)/$(1)/route.inputs: $(FLOW_BUILD)/$(1)/cts.odb $(FLOW_ROOT)/$(1)/route.tcl $(FLOW_ROOT)/steps/route.tcl $(PRE_GLOBAL_ROUTE_TCL)
+$(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.inputs
 	$$(call run_stage,$(1),route,route)
 
-$(FLOW_BUILD)/$(1)/finish.odb: $(FLOW_BUILD)/$(1)/route.odb $(FLOW_ROOT)/$(1)/eco.tcl $(FLOW_ROOT)/steps/finish.tcl
+$(FLOW_BUILD)/$(1)/finish.inputs: $(FLOW_BUILD)/$(1)/route.odb $(FLOW_ROOT)/$(1)/eco.tcl $(FLOW_ROOT)/steps/finish.tcl
+$(FLOW_BUILD)/$(1)/finish.odb: $(FLOW_BUILD)/$(1)/finish.inputs
 	$$(call run_stage,$(1),eco,finish)
 
-$(FLOW_BUILD)/$(1)/finish.gds: $(FLOW_BUILD)/$(1)/finish.odb $(FLOW_ROOT)/lib/stream.py $(3)
+$(FLOW_BUILD)/$(1)/finish.gds.inputs: $(FLOW_BUILD)/$(1)/finish.odb $(FLOW_ROOT)/lib/stream.py $(3)
+$(FLOW_BUILD)/$(1)/finish.gds: $(FLOW_BUILD)/$(1)/finish.gds.inputs
 	STREAM_DEF=$(FLOW_BUILD)/$(1)/finish.def STREAM_GDS=$$@ STREAM_MACROS="$(MACROS_$(1))" \
 	  STREAM_EXTRA_LEF="$(4)" STREAM_EXTRA_GDS="$(3)" \
 	  $(KLAYOUT) -zz -r $(FLOW_ROOT)/lib/stream.py > $(FLOW_BUILD)/$(1)/stream.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/stream.log; exit 1; }
 
-$(FLOW_BUILD)/$(1)/place.png: $(FLOW_BUILD)/$(1)/place.odb $(FLOW_ROOT)/lib/picture.tcl
+$(FLOW_BUILD)/$(1)/place.png.inputs: $(FLOW_BUILD)/$(1)/place.odb $(FLOW_ROOT)/lib/picture.tcl
+$(FLOW_BUILD)/$(1)/place.png: $(FLOW_BUILD)/$(1)/place.png.inputs
 	QT_QPA_PLATFORM=offscreen PICTURE_MACROS="$(MACROS_$(1))" PICTURE_DEF=$(FLOW_BUILD)/$(1)/place.def \
 	  PICTURE_PNG=$$@ PICTURE_EXTRA_LEF="$(4)" \
 	  $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/lib/picture.tcl > $(FLOW_BUILD)/$(1)/picture.log 2>&1
@@ -117,14 +127,18 @@ $(SLICE_VIEW_MARK): flow-view-stage
 	@mkdir -p $(@D)
 	@echo $(SLICE_VIEW_STAGE) | cmp -s - $@ || echo $(SLICE_VIEW_STAGE) > $@
 
-$(SLICE_ABSTRACT_DIR)/txc_slice.lef: $(SLICE_VIEW_DB) $(SLICE_VIEW_MARK) $(FLOW_ROOT)/lib/abstract.tcl $(FLOW_ROOT)/txc_slice/setup.tcl
+$(SLICE_ABSTRACT_DIR)/txc_slice.lef.inputs: $(SLICE_VIEW_DB) $(SLICE_VIEW_MARK) $(FLOW_ROOT)/lib/abstract.tcl $(FLOW_ROOT)/txc_slice/setup.tcl
+$(SLICE_ABSTRACT_DIR)/txc_slice.lef: $(SLICE_ABSTRACT_DIR)/txc_slice.lef.inputs
 	$(call run_stage,txc_slice,../lib/abstract,abstract,VIEW_STAGE=$(SLICE_VIEW_STAGE))
 
-$(SLICE_VIEW_SDC): $(SDC_txc_slice)
+$(SLICE_VIEW_SDC).inputs: $(SDC_txc_slice)
+$(SLICE_VIEW_SDC): $(SLICE_VIEW_SDC).inputs
 	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	grep -v '^[[:space:]]*set_driving_cell' $(SDC_txc_slice) > $@
 
-$(SLICE_ABSTRACT_DIR)/txc_slice_%.lib: $(SLICE_VIEW_DB) $(SLICE_VIEW_MARK) $(SLICE_VIEW_SDC) $(FLOW_ROOT)/lib/timing_view.tcl $(FLOW_ROOT)/txc_slice/setup.tcl
+$(SLICE_ABSTRACT_DIR)/txc_slice_%.lib.inputs: $(SLICE_VIEW_DB) $(SLICE_VIEW_MARK) $(SLICE_VIEW_SDC) $(FLOW_ROOT)/lib/timing_view.tcl $(FLOW_ROOT)/txc_slice/setup.tcl content-force
+	$(content_sums)
+$(SLICE_ABSTRACT_DIR)/txc_slice_%.lib: $(SLICE_ABSTRACT_DIR)/txc_slice_%.lib.inputs
 	$(call run_stage,txc_slice,../lib/timing_view,view_$*,VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_CORNER=$* VIEW_SDC=$(SLICE_VIEW_SDC))
 
 .PHONY: flow-txc_slice-abstract
@@ -171,3 +185,6 @@ flow-check: $(FLOW_BUILD)/txc_slice/place.odb $(FLOW_BUILD)/txc_top/floorplan.od
 
 flow-ci:
 	$(MAKE) --no-print-directory SLICE_VIEW_STAGE=place flow-txc_slice-place flow-check $(FLOW_BUILD)/txc_top/slice_tracks.rpt
+
+# POWER AND HAND-OFF VIEWS
+-include $(wildcard $(FLOW_ROOT)/power/power.mk $(FLOW_ROOT)/views/views.mk)

@@ -102,7 +102,10 @@ if missing:
     print(f"STREAM no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
     sys.exit(1)
 
+# No time stamps, so the same database always gives the same GDS, and a
+# sign-off run on a block's GDS stays valid for the top.
 save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(gds_path, save)
 print(f"STREAM {top.name} with {len(placed)} masters to {gds_path}")
