@@ -59,9 +59,11 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # CROSSINGS
 # Each crossing from core to ring is a two-flop synchronizer or a counter word that stays still
-# until the ring has copied it. The functional bound of one core period stays in shift.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 943
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# until the ring has copied it. The functional bound of one core period stays in shift. It starts
+# at the core registers, because scan_en also reaches the ring registers, and is timed there as a
+# shift input against ring_clk, whose edges coincide with core_clk's in this mode.
+set_max_delay -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk] 943
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
 # Each crossing from ring to core is a two-flop synchronizer or a configuration word that stays
 # still until the core acknowledges it. The functional bound of one core period stays in shift.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 943

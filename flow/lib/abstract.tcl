@@ -29,10 +29,44 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set m5_floor [expr {$pin_top + [$m5 getSpacing]}]
 
-# M6 above the pin row
-# The top lands its V5 cuts on the M5 pins, so M6 stays open over the pin
-# row up to its spacing. The slice's own M6 must all lie above the open band.
+# M6 over the pin row
+# The top lands its V5 cuts on the M5 pins, so M6 has an opening over each
+# pin, as wide as a V5 pad and its spacing, up to the spacing above the row.
+# Between the openings M6 stays blocked, so no top wire runs along the row
+# off the reserved tracks. The slice's own M6 must all lie above the row.
 set m6_floor [expr {$pin_top + [$m6 getSpacing]}]
+set pad_half 0
+foreach box [[[[ord::get_db] getTech] findVia VIA56] getBoxes] {
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    set pad_half [expr {max($pad_half, [$box xMax])}]
+  }
+}
+if {$pad_half == 0} {
+  error "ABSTRACT no M6 pad in the kit's V5 via"
+}
+set openings {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M5" && [$box yMin] < $m6_floor} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend openings [list [expr {$centre - $pad_half - [$m6 getSpacing]}] [expr {$centre + $pad_half + [$m6 getSpacing]}]]
+      }
+    }
+  }
+}
+set pin_row_blocks {}
+set low [$die xMin]
+foreach opening [lsort -integer -index 0 $openings] {
+  lassign $opening left right
+  if {$left > $low} {
+    lappend pin_row_blocks [list $low [$die yMin] $left $m6_floor]
+  }
+  set low [expr {max($low, $right)}]
+}
+if {[$die xMax] > $low} {
+  lappend pin_row_blocks [list $low [$die yMin] [$die xMax] $m6_floor]
+}
 set m6_lowest [$die yMax]
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
@@ -80,9 +114,9 @@ if {[$die yMax] > $low} {
 }
 set m6_open [lindex $strips 0 0]
 if {$m6_lowest < $m6_open} {
-  error "ABSTRACT slice M6 at y [dbu $m6_lowest] lies in the open pin row below [dbu $m6_open]"
+  error "ABSTRACT slice M6 at y [dbu $m6_lowest] lies in the pin row below [dbu $m6_open]"
 }
-puts "ABSTRACT M6 open to [dbu $m6_open] over the pin row, lowest slice M6 at [dbu $m6_lowest]"
+puts "ABSTRACT M6 openings over [llength $openings] pins up to [dbu $m6_open], lowest slice M6 at [dbu $m6_lowest]"
 
 # Only the M5 straps that reach the pin row block it. The grid's other M5
 # straps end above the row, between the pins' columns.
@@ -95,6 +129,9 @@ set replaced [dict create M5 $m5_rects]
 foreach strip $strips {
   lassign $strip y1 y2
   dict lappend replaced M6 [list [$die xMin] $y1 [$die xMax] $y2]
+}
+foreach rect $pin_row_blocks {
+  dict lappend replaced M6 $rect
 }
 
 set source [open $raw]

@@ -19,6 +19,16 @@ proc shape_boxes {shape layer_name} {
   return $boxes
 }
 
+proc wired_signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # SIGNAL WIRING ON RESERVED TRACKS
 proc reserved_track_hits {block} {
   lassign $::rules_reserved($block) layer_name
@@ -33,14 +43,8 @@ proc reserved_track_hits {block} {
   set wired 0
   set iterator [odb::dbWireShapeItr]
   set shape [odb::dbShape]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
+  foreach net [wired_signal_nets] {
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
     incr wired
     $iterator begin $wire
     while {[$iterator next $shape]} {
@@ -156,6 +160,60 @@ proc clock_layer_counts {block stub} {
   return $counts
 }
 
+# TOP WIRING OVER THE SLICES
+# Inside each slice copy the top may wire M6 only on the slice's reserved
+# tracks. Via pads over the slice pins are pin access and only counted.
+proc slice_overlay_counts {} {
+  lassign $::rules_reserved(txc_slice) layer_name
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set half [expr {[$layer getWidth] / 2}]
+  set copies {}
+  foreach copy [slice_copy_tracks] {
+    lassign $copy name orient y_low height tracks
+    lappend copies [[[ord::get_db_block] findInst $name] getBBox] $tracks
+  }
+  set counts [dict create on_reserved 0 off_reserved 0 pin_pads 0 nets_on_reserved 0]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [wired_signal_nets] {
+    set wire [$net getWire]
+    set on_net 0
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      set is_via [$shape isVia]
+      foreach box [shape_boxes $shape $layer_name] {
+        lassign $box x1 y1 x2 y2
+        foreach {outline tracks} $copies {
+          if {$x2 <= [$outline xMin] || $x1 >= [$outline xMax] || $y2 <= [$outline yMin] || $y1 >= [$outline yMax]} {
+            continue
+          }
+          if {$is_via} {
+            dict incr counts pin_pads
+            continue
+          }
+          set centre [expr {($y1 + $y2) / 2}]
+          set on_track 0
+          foreach coord $tracks {
+            if {abs($centre - $coord) <= $half} {
+              set on_track 1
+              break
+            }
+          }
+          if {$on_track} {
+            dict incr counts on_reserved
+            set on_net 1
+          } else {
+            dict incr counts off_reserved
+            puts "RULES top wire off the slice reserved tracks: [$net getName] $layer_name $box"
+          }
+        }
+      }
+    }
+    dict incr counts nets_on_reserved $on_net
+  }
+  return $counts
+}
+
 proc rules_report {chip block path} {
   set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
   lassign [reserved_track_hits $block] hits wired bands
@@ -174,13 +232,22 @@ proc rules_report {chip block path} {
   dict for {key value} $clocks {
     puts $out "$key $value"
   }
+  set overlay_failed 0
+  if {$block eq "txc_top"} {
+    set overlay [slice_overlay_counts]
+    dict for {key value} $overlay {
+      puts $out "slice_overlay_$key $value"
+    }
+    puts "RULES top over the slices: [dict get $overlay on_reserved] segments of [dict get $overlay nets_on_reserved] nets on reserved tracks, [dict get $overlay off_reserved] off them, [dict get $overlay pin_pads] pin via pads"
+    set overlay_failed [expr {[dict get $overlay off_reserved] > 0 || [dict get $overlay nets_on_reserved] == 0}]
+  }
   close $out
   puts "RULES report: $path"
   puts "RULES reserved track segments $hits, padding misses $padding of $padded, trunk misses $trunk on [dict get $clocks trunk_nets] trunk nets, [dict get $clocks leaf_segments_below] leaf segments below [lindex $::rules_trunk_layers($block) 0] on [dict get $clocks leaf_nets] leaf nets"
   if {$wired == 0} {
     puts "RULES the database has no signal wiring"
   }
-  if {$hits > 0 || $padding > 0 || $trunk > 0 || $wired == 0 || [dict get $clocks trunk_nets] == 0 || [dict get $clocks trunk_unrouted] > 0} {
+  if {$hits > 0 || $padding > 0 || $trunk > 0 || $wired == 0 || [dict get $clocks trunk_nets] == 0 || [dict get $clocks trunk_unrouted] > 0 || $overlay_failed} {
     exit 1
   }
 }

@@ -85,10 +85,15 @@ set_dont_touch [lmap inst $trunk_insts {$inst getName}]
 # slow corner).
 
 # Clock wires are estimated on the lower trunk layer, not at the kit's
-# average clock resistance.
+# average clock resistance. Left unbounded, the tree builder spends skew on
+# data paths: without a bound the top's own registers spread over 71 ps,
+# against the 40 ps that the skew budget gives the top. The bound holds 10 ps
+# of that for routing.
 set_wire_rc -clock -layer [lindex $rules_trunk_layers($block_name) 0]
+set skew_bound 30
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable \
+  -max_skew $skew_bound
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -101,7 +106,7 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 repair_clock_nets
-repair_timing -setup -hold -skip_pin_swap
+repair_timing -setup -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement
 check_placement
 

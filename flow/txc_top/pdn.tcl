@@ -16,12 +16,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.504
 # The offset is the centre of the first VSS strap. VSS sits on M7 track 41
-# and VDD on track 45, each the middle one of three free tracks. The grid
-# leaves out a strap on a reserved track or next to one, since it would
-# meet the track's obstruction.
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.224 -pitch 5.376 -offset 2.640
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# and VDD on track 45, each the middle one of three free tracks, and the
+# pattern repeats every 40 tracks. The grid leaves out a strap on a
+# reserved track or next to one, since it would meet the track's
+# obstruction.
+# Only a minimum-width M7 wire fits between reserved tracks, so M7 carries
+# current only the short way from an M8 strap to the M6 below. With M8
+# pairs every 21.6 um the slices' current ran up to 11 um along M7 and the
+# slice pins dropped 7.3% (run T1). M8 and M9 carry no signals, so their
+# pairs now stand at the least spacing that wide straps allow on M8 (1.0 um)
+# and M9 pairs every 10 um, and M7 straps every 2.56 um.
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.224 -pitch 2.560 -offset 2.640
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

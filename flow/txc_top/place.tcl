@@ -32,11 +32,30 @@ file delete $chain_report
 scan_stitch $core_chain scan_in scan_out {32 33 34 35} {*meta_q*} $chain_report
 scan_stitch $ring_chain scan_in scan_out {36} {*meta_q*} $chain_report
 
+# Synthesis named a shared tie-low net after the scan output that it held
+# first. Once the port has left it, a net of that name reads as the port in
+# a netlist, with two drivers, so it takes a name of its own.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    set new_name "[string map {\[ _ \] {}} $name]_tie"
+    $net rename $new_name
+    puts "SCAN net $name renamed $new_name"
+  }
+}
+
 # Every endpoint is constrained once the scan inputs reach the chains.
 check_constraints
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $density -incremental
+
+# PORT BUFFERS
+# Each switching port meets a buffer beside its pin, as in the slice. Repair
+# had buffered most ports for their wires, and left four without.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 estimate_parasitics -placement
 repair_design
