@@ -94,11 +94,11 @@ ci-tools:
 	touch $(CI_DIR)/steps/tools
 
 ci-design-slice:
-	signoff run -j 4 signoff/txc_slice.toml --only lock,design,bench,mutants --out $(CI_DIR)/design_slice
+	signoff run -j 4 signoff/txc_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/design_slice
 	touch $(CI_DIR)/steps/design-slice
 
 ci-design-top:
-	signoff run -j 4 signoff/txc_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/design_top
+	signoff run -j 4 signoff/txc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/design_top
 	touch $(CI_DIR)/steps/design-top
 
 ci-place-slice: synth-slice
@@ -122,9 +122,52 @@ ci-floorplan: ci-place-slice synth-top
 	touch $(CI_DIR)/steps/floorplan
 
 # SIGN-OFF
-# Every level from its sources to GDS, then the sign-off command at each level, the slice first.
+# Every level from its sources to GDS, the sign-off command at each level,
+# the slice first, then the project's own scripts and the hand-off views.
+# A step that fails is listed, and the later steps still run where they can.
+SIGNOFF_DIR := build/signoff
+SIGNOFF_STEPS := flow-slice signoff-slice flow-top signoff-top rules-slice rules-top flat-timing \
+  vt-mix ir-sum scan-slice scan-top four-state-slice four-state-top floorplan views
+SIGNOFF_CHECKS := CHECK_SLICE_NETLIST=build/flow/txc_slice/finish.v CHECK_TOP_NETLIST=build/flow/txc_top/finish.v
+
 signoff: synth-slice synth-top
-	$(MAKE) --no-print-directory flow-txc_slice-finish flow-rules-report-txc_slice
-	$(MAKE) --no-print-directory flow-txc_top-finish flow-rules-report-txc_top
-	signoff run -j 8 signoff/txc_slice.toml
-	signoff run -j 8 signoff/txc_top.toml
+	@mkdir -p $(SIGNOFF_DIR)/steps && rm -f $(SIGNOFF_DIR)/steps/*
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory signoff-$$step; then touch $(SIGNOFF_DIR)/steps/$$step; fi; \
+	done
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  if [[ -f $(SIGNOFF_DIR)/steps/$$step ]]; then echo "PASS $$step"; else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done | tee $(SIGNOFF_DIR)/summary.txt; \
+	! grep -q '^FAIL' $(SIGNOFF_DIR)/summary.txt
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+signoff-flow-slice:
+	$(MAKE) --no-print-directory flow-txc_slice-finish flow-txc_slice-abstract
+signoff-signoff-slice:
+	signoff run -j 8 signoff/txc_slice.toml --out $(SIGNOFF_DIR)/txc_slice
+signoff-flow-top:
+	$(MAKE) --no-print-directory flow-txc_top-finish
+signoff-signoff-top:
+	signoff run -j 4 signoff/txc_top.toml --out $(SIGNOFF_DIR)/txc_top
+signoff-rules-slice:
+	$(MAKE) --no-print-directory flow-rules-report-txc_slice
+signoff-rules-top:
+	$(MAKE) --no-print-directory flow-rules-report-txc_top
+signoff-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing
+signoff-vt-mix:
+	$(MAKE) --no-print-directory check-vt-mix
+signoff-ir-sum:
+	$(MAKE) --no-print-directory check-ir-sum
+signoff-scan-slice:
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) check-scan-slice
+signoff-scan-top:
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) check-scan-top
+signoff-four-state-slice:
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) check-four-state-slice
+signoff-four-state-top:
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) check-four-state-top
+signoff-floorplan:
+	$(MAKE) --no-print-directory flow-check
+signoff-views:
+	$(MAKE) --no-print-directory views

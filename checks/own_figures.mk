@@ -1,0 +1,18 @@
+# VT MIX AND IR SUM
+# Both read what sign-off left at each level and build nothing.
+SIGNOFF_SLICE_OUT ?= build/signoff/txc_slice
+SIGNOFF_TOP_OUT ?= build/signoff/txc_top
+VT_SLICE_NETLIST ?= $(SIGNOFF_SLICE_OUT)/layout/final.v
+VT_TOP_NETLIST ?= $(SIGNOFF_TOP_OUT)/layout/final.v
+IR_SLICE_REPORT ?= $(SIGNOFF_SLICE_OUT)/report.json
+IR_TOP_REPORT ?= $(SIGNOFF_TOP_OUT)/report.json
+
+.PHONY: check-vt-mix check-ir-sum
+
+check-vt-mix:
+	mkdir -p build/checks/vt_mix
+	python3 checks/vt_mix.py --slice $(VT_SLICE_NETLIST) --top $(VT_TOP_NETLIST) --report build/checks/vt_mix/vt_mix.txt
+
+check-ir-sum:
+	mkdir -p build/checks/ir_sum
+	python3 checks/ir_sum.py --slice $(IR_SLICE_REPORT) --top $(IR_TOP_REPORT) --report build/checks/ir_sum/ir_sum.txt
