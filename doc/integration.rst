@@ -58,8 +58,11 @@ Pins
      - ``ring_``, clocks, resets, ``scan_en``, ``test_mode``, scan chains
      - around the centre, with ``core_clk`` and ``ring_clk`` at the centre
 
-The pin order files for the hand-off are not written yet. The west order must follow the
-texture pipeline's pin order, so the abutting units connect without crossing. No port is on a
+The west order is the texture pipeline's pin order, written in ``flow/txc_top/west_pins.txt``
+from the north, each bus from bit 0, so the abutting units connect without crossing. The
+floorplan places the pins from that file, and the hand-off checks the finished top against it.
+``make views`` writes the pin order of each level (``txc_slice.pins``, ``txc_top.pins``), one
+line per pin with its edge, layer and position along the edge. No port is on a
 divided clock. Each port except the clocks and the two asynchronous resets belongs to
 ``core_clk`` or ``ring_clk``, as the interface tables give.
 
@@ -83,7 +86,11 @@ The top abstract shows those tracks open. M8 and M9 over the block carry its pow
 Hand-off views
 --------------
 
-The Makefile builds each view from the routed databases.
+``make views`` collects and builds each view from the routed databases into
+``build/views/LEVEL/``. It never reruns the flow, and stops if a routed database no longer
+matches its inputs. The SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``)
+for the port budgets at the mean clock arrival, so the integrator needs that file or the
+arrival it computes.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +114,7 @@ The Makefile builds each view from the routed databases.
      - slice, top
      - chip netlist, equivalence and gate-level simulation
    * - SPEF
-     - slice, top, per corner
+     - slice, top, one file, since the kit has one set of extraction rules for every corner
      - flat timing across the hierarchy, with each slice's SPEF read under its instance path
    * - SDC
      - top, one file per mode (``func``, ``shift``)

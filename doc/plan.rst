@@ -838,17 +838,21 @@ Both (the grid of run S2)                        0.61%
 The table's intermediate rows come from the sign-off command's own IR analysis run on the earlier
 routed slice with each grid; the last row is the sign-off run S2.
 
-At the top, M8 straps 1.6 um wide run directly above the slices' M6 pairs, VDD over one pair
-and VSS over the next, so each rail has an M8 strap every 10.752 um. The pattern continues over
-the spine. The straps join the M6 wires of their rail through V7, M7 and V6 stacks on the
-free M7 tracks. Only minimum-width wires fit between two reserved M7 tracks, so M7 carries no long
-straps. M9 straps 1.6 um wide run north to south with each rail every 8 um. In the spine the top
-uses 0.288 um M6 straps, since no M6 tracks are reserved there.
+At the top, the M6 wires of the slices' pins take their current from M7 straps, each one
+track wide on the middle free track of a group between reserved tracks, VSS and VDD four tracks
+apart and the pair repeated every 2.56 um. Only minimum-width wires fit between two reserved M7
+tracks, so M7 carries current only the short way down from an M8 strap. M8 and M9 carry no
+signals. M8 pairs of 1.6 um straps, 1.1 um apart, repeat every 5.4 um and cross the slices'
+M6 pairs everywhere; M9 pairs of 1.6 um straps repeat every 10 um. With M8 pairs every 21.6 um
+the slices' current ran up to 11 um along M7 and the slice pins dropped 7.3% (sign-off run T1);
+the denser grid came with run P12. In the spine the top uses 0.288 um M6 straps, since no M6
+tracks are reserved there.
 
 The grid is fed from the chip's bumps. We assume 16 um micro-bump pads, each rail's pads on a
 50 um grid with the two rails offset by 25 um in x and y, and a feed at every M9 strap point
-under a pad. That gives 6 by 5 pads per rail and two or three feed points under each. The
-assumption is stated in *Integration notes* and the sign-off IR run uses those feed points.
+under a pad. That gives 6 by 5 VDD pads and 5 by 4 VSS pads inside the die, with two M9 straps
+under each. The assumption is stated in *Integration notes*, and the top's sign-off
+configuration gives those feed points as the grid's sources.
 The static drop is 1.0% in the slice and 2.0% in the top, 3% in all. With about 110 to
 130 mW on the die (1.4 to 1.6 W/mm2, with 4 mW per data bank and 1.5 mW per other macro) the
 split is an estimate, checked against the power of the workload at the first full pass.
@@ -859,11 +863,10 @@ Reserved tracks, padding and trunks
 - Slice M6 tracks with index 2 mod 3, counted from the first track at y = 0.016 um, carry no
   slice wiring of any kind, power and clock included. In the frame of the top they are the M6 tracks
   with index 1 mod 3 over the north slices and 2 mod 3 over the south slices. The slice
-  abstract leaves them open so the top can route over the slices on them and on M7. It also
-  leaves M6 open over the slice pin row, so the top can land its V5 cuts on the M5 pins; the
-  slice keeps all its own M6 above that band. The top's router then also runs some M6 wires
-  along the pin row on the slice's other tracks (run P9), which this rule does not allow and
-  which is listed as open.
+  abstract leaves them open so the top can route over the slices on them and on M7. Over the
+  slice pin row it opens M6 only above each pin, as wide as a V5 pad and its spacing, and the
+  slice keeps all its own M6 above the row. With the whole row open, the top's router ran M6
+  wires along it on the slice's other tracks (run P9); with the openings it runs none (P10).
 - Top M7 tracks with index 3 mod 4, counted from x = 0.016 um, carry no top wiring. They are
   kept for the graphics cluster.
 - Cells with five or more signal pins get one site of padding on each side. In the kit that is

@@ -111,7 +111,7 @@ endef
 
 # Arguments: block, extra inputs of the floorplan, GDS and LEF of its blocks.
 $(eval $(call block_stages,txc_slice,,,))
-$(eval $(call block_stages,txc_top,$(SLICE_ABSTRACT),$(FLOW_BUILD)/txc_slice/finish.gds,$(SLICE_ABSTRACT_DIR)/txc_slice.lef))
+$(eval $(call block_stages,txc_top,$(SLICE_ABSTRACT) $(FLOW_ROOT)/txc_top/west_pins.txt,$(FLOW_BUILD)/txc_slice/finish.gds,$(SLICE_ABSTRACT_DIR)/txc_slice.lef))
 
 # SLICE ABSTRACT
 # The LEF leaves the reserved M6 tracks open for the top. Each timing view
@@ -138,6 +138,8 @@ $(SLICE_VIEW_SDC): $(SLICE_VIEW_SDC).inputs
 
 $(SLICE_ABSTRACT_DIR)/txc_slice_%.lib.inputs: $(SLICE_VIEW_DB) $(SLICE_VIEW_MARK) $(SLICE_VIEW_SDC) $(FLOW_ROOT)/lib/timing_view.tcl $(FLOW_ROOT)/txc_slice/setup.tcl content-force
 	$(content_sums)
+# Made by a pattern, so kept by name beside its view.
+.SECONDARY: $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT_DIR)/txc_slice_$(corner).lib.inputs)
 $(SLICE_ABSTRACT_DIR)/txc_slice_%.lib: $(SLICE_ABSTRACT_DIR)/txc_slice_%.lib.inputs
 	$(call run_stage,txc_slice,../lib/timing_view,view_$*,VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_CORNER=$* VIEW_SDC=$(SLICE_VIEW_SDC))
 
@@ -178,7 +180,7 @@ define run_check
 endef
 
 .PHONY: flow-check flow-ci
-flow-check: $(FLOW_BUILD)/txc_slice/place.odb $(FLOW_BUILD)/txc_top/floorplan.odb $(wildcard $(FLOW_ROOT)/check/*.tcl)
+flow-check: $(FLOW_BUILD)/txc_slice/place.odb $(FLOW_BUILD)/txc_top/floorplan.odb $(wildcard $(FLOW_ROOT)/check/*.tcl) $(FLOW_ROOT)/txc_top/west_pins.txt
 	$(call run_check,txc_slice,floorplan)
 	$(call run_check,txc_slice,place)
 	$(call run_check,txc_top,floorplan)

@@ -61,9 +61,11 @@ proc check_floorplan {} {
   # WEST PIN ORDER
   # The texture pipeline's order from the north, inside the spine's band.
   set expected {}
-  foreach bus {req_valid req_ready req_en req_line req_sel req_sel_en tex_valid tex_ready tex_data tex_en} {
-    lappend expected {*}[bus_bits $bus]
+  set order_file [open [file join [file dirname [info script]] .. txc_top west_pins.txt]]
+  foreach bus [split [string trim [read $order_file]] \n] {
+    lappend expected {*}[bus_bits [string trim $bus]]
   }
+  close $order_file
   set placed {}
   set outside_band 0
   foreach name $expected {

@@ -89,13 +89,15 @@ source [file join [file dirname [info script]] pdn.tcl]
 
 # PINS
 # The address and texel ports take the west edge in the texture pipeline's
-# order, from the north: req_ then tex_, each bus from bit 0. They fill the
-# spine's band on M4 and M6 at every second track, clear of the M6 straps,
-# so that no route to them crosses the west channel.
+# order, which west_pins.txt gives from the north, each bus from bit 0. They
+# fill the spine's band on M4 and M6 at every second track, clear of the M6
+# straps, so that no route to them crosses the west channel.
 set west_pins {}
-foreach bus {req_valid req_ready req_en req_line req_sel req_sel_en tex_valid tex_ready tex_data tex_en} {
-  lappend west_pins {*}[bus_bits $bus]
+set order_file [open [file join [file dirname [info script]] west_pins.txt]]
+foreach bus [split [string trim [read $order_file]] \n] {
+  lappend west_pins {*}[bus_bits [string trim $bus]]
 }
+close $order_file
 lassign [place_side_pins $west_pins west {M4 2 M6 2} $spine_low $spine_high 0.4] west_slots west_layers
 puts "FLOORPLAN [llength $west_pins] west pins in $west_slots slots, $west_layers"
 

@@ -27,7 +27,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # pairs now stand at the least spacing that wide straps allow on M8 (1.0 um)
 # and M9 pairs every 10 um, and M7 straps every 2.56 um.
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.224 -pitch 2.560 -offset 2.640
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 5.4
+# The M8 pairs start 4.0 um up, so the last pair ends 1.4 um below the top
+# of the grid. At 5.4 um it ended at the grid's edge with the M7 straps, and
+# the last V7 cuts there lacked their M7 end enclosure (V7.M7.EN.1, run T2).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
