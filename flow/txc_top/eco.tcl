@@ -1,21 +1,50 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 open_stage route
+set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $rules_padded_masters -left 1 -right 1
 
-# HOLD ECO
-# Hold is repaired once more on the routed top, on extracted wires at both
-# corners. Sign-off run T2 found one scan input 2.3 ps short at FF where the
-# flow's estimate had passed it.
+# TIMING ECO
+# The routed top is extracted, its missing port buffers are put back, and
+# setup and hold are repaired once more on the extracted wires at both
+# corners, with margins. Sign-off found what the flow's
+# estimate had passed: one scan input 2.3 ps short of hold at FF (run T2)
+# and one path from tex_ready 1.5 ps short of setup at SS (run T3).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
 set eco_spef [file join $build_dir eco.spef]
 write_spef $eco_spef
 read_spef $eco_spef
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+
+# PORT BUFFERS
+# Repair took the buffer off some input ports with a long budget, and an
+# input that reaches logic straight from its pin fails sign-off (run T3:
+# ring_in_valid and ring_out_ready). Each such port gets its buffer back.
+set port_buffer BUFx2_ASAP7_75t_L
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set cell [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]]
+    if {[llength $cell] == 0 || ![get_property [lindex $cell 0] is_buffer]} {
+      set bare 1
+    }
+  }
+  if {$bare && [llength [$net getITerms]] > 0} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer
+    incr rebuffered
+  }
+}
+puts "ECO buffered $rebuffered input ports"
+
+repair_timing -setup -hold -setup_margin 10 -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 global_route -end_incremental
 lassign [split $signal_layers -] bottom top
