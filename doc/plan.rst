@@ -856,6 +856,11 @@ configuration gives those feed points as the grid's sources.
 The static drop is 1.0% in the slice and 2.0% in the top, 3% in all. With about 110 to
 130 mW on the die (1.4 to 1.6 W/mm2, with 4 mW per data bank and 1.5 mW per other macro) the
 split is an estimate, checked against the power of the workload at the first full pass.
+That pass measured 256.4 mW (run T3), 3.5 W/mm2: each slice draws 56.0 mW, 50.0 mW of it in its
+SRAMs, and the top's own logic 32.3 mW. The slice drops 0.61% (S4), 61% of its share, while the
+top drops 3.14% on VDD and 4.18% on VSS, twice its share, so the split does not hold at that
+power. At the measured drop per milliwatt the top's grid would stay within 2.0% up to about
+123 mW. The project's IR sum script (``make check-ir-sum``) prints this comparison.
 
 Reserved tracks, padding and trunks
 -----------------------------------

@@ -142,3 +142,113 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0
      - 
      - ``p9_top_clean_route.rst``
+   * - S3
+     - txc_slice
+     - d9b9e50
+     - sign-off, SIGNOFF PASS (GDS without time stamps)
+     - +60.2
+     - 0
+     - +8.2 at FF
+     - 0
+     - 0
+     - 56.6%
+     - ``t1_top_first_signoff.rst``
+   * - T1
+     - txc_top
+     - d9b9e50, layout of P9
+     - sign-off, FAIL (12 checks)
+     - -6.8
+     - 
+     - -16.2 at FF
+     - 0
+     - 8 (M4.S.2) + 1 LVS short
+     - 7,985.7 um2
+     - ``t1_top_first_signoff.rst``
+   * - P10
+     - txc_top
+     - 144f04b (first part)
+     - finish (GDS)
+     - -4.3 (extracted)
+     - -80.1
+     - +9.4
+     - 0
+     - 0
+     - 55,750 um2, 76%
+     - ``p10_top_closure.rst``
+   * - P11
+     - txc_top
+     - 144f04b (second part)
+     - finish (GDS)
+     - +3.7 (extracted)
+     - 0
+     - +7.5, both corners
+     - 0
+     - 0
+     - 55,958 um2, 77%
+     - ``p10_top_closure.rst``
+   * - P12
+     - txc_top
+     - 144f04b
+     - finish (GDS)
+     - -8.0 (extracted; scan_en in the flow only)
+     - -591.2
+     - +2.0, both corners
+     - 0
+     - 0
+     - 55,970 um2, 77%
+     - ``p10_top_closure.rst``
+   * - T2
+     - txc_top
+     - 144f04b, layout of P12
+     - sign-off, FAIL (drc, slack, levels)
+     - +4.9
+     - 0
+     - -2.3 at FF
+     - 0
+     - 8 (M4.S.2) + 4 (V7.M7.EN.1)
+     - 8,132.4 um2
+     - ``p10_top_closure.rst``
+   * - S4
+     - txc_slice
+     - c6b4c1a
+     - sign-off, SIGNOFF PASS
+     - +60.2
+     - 0
+     - +8.2 at FF
+     - 0
+     - 0
+     - 56.6%
+     - ``p10_top_closure.rst``
+   * - P13
+     - txc_top
+     - 1fd80fb
+     - finish (GDS), after hold ECO
+     - +8.3 (extracted)
+     - 0
+     - +13.5, both corners
+     - 0
+     - 0
+     - 
+     - ``p10_top_closure.rst``
+   * - T3
+     - txc_top
+     - 1fd80fb, layout of P13
+     - sign-off, FAIL (ir, drc, slack, electrical)
+     - -1.5
+     - -1.5
+     - +13.4
+     - 0
+     - 4 (V7.M7.EN.1); LVS pass
+     - 8,399.1 um2
+     - ``t3_top_signoff.rst``
+   * - P14
+     - txc_top
+     - bd9a676
+     - finish (GDS), after port buffer and timing ECO
+     - +8.2 (extracted)
+     - 0
+     - +13.5, both corners
+     - 0
+     - 0
+     - 
+     - ``t3_top_signoff.rst``
