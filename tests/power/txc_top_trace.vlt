@@ -1,0 +1,7 @@
+`verilator_config
+
+// NETS OF THE TOP AND SLICE NETLISTS
+tracing_off -scope "txc_tb*"
+tracing_off -scope "txc_vcd_dump*"
+tracing_on -scope "txc_tb.dut" -levels 1
+tracing_on -scope "txc_tb.dut.u_slice*" -levels 1
