@@ -1,4 +1,4 @@
-// Texel gather: quad-order FIFO, per-slice texel buffers and in-order assembly of 16 texels.
+// Texel gather: quad-order FIFO, per-slice texel buffers, in-order assembly of 16 texels and a two-entry output stage.
 module txc_gather
   import txc_pkg::*;
 (
@@ -37,6 +37,11 @@ module txc_gather
     logic [127:0] data;
   } entry_t;
 
+  typedef struct packed {
+    logic [15:0]  en;
+    logic [511:0] data;
+  } quad_t;
+
   // SPINE REGISTERS AND BUFFERS
   logic [3:0]              in_valid_q;
   entry_t [3:0]            in_entry_q;
@@ -53,6 +58,8 @@ module txc_gather
   logic [6:0]      order_read_ptr_q;
   logic [7:0]      order_stored_q;
   logic [7:0]      order_total_q;
+  logic [7:0]      order_stored_next;
+  logic [7:0]      order_total_next;
   logic            order_read;
   logic [63:0]     order_read_data;
   logic            fetch_valid_q;
@@ -69,15 +76,25 @@ module txc_gather
 
   // ASSEMBLY
   logic            quad_ready;
-  logic            taken;
   logic            fire;
   logic [3:0]      slice_ready;
   logic [3:0][2:0] pop;
   entry_t [3:0]    lane;
+  quad_t           assembled;
+
+  // OUTPUT STAGE
+  logic            taken;
+  logic            hold;
+  logic            output_load;
+  logic            skid_load;
+  quad_t           output_next;
   logic            tex_valid_q;
   logic [511:0]    tex_data_q;
   logic [15:0]     tex_en_q;
   logic            tex_clk;
+  logic            skid_valid_q;
+  quad_t           skid_q;
+  logic            skid_clk;
 
   // SPINE INPUT AND BUFFER STORAGE
   for (genvar s = 0; s < 4; s++) begin : g_slice
@@ -160,6 +177,21 @@ module txc_gather
   assign fetch_to_head = fetch_valid_q & (!head_valid_q | fire);
   assign order_read    = (order_stored_q != 8'd0) & (!fetch_valid_q | fetch_to_head);
 
+  // The counts move by one at most, so the late write, read and fire select between
+  // neighbours of the registered count instead of entering a carry chain.
+  always_comb begin
+    case ({order_write, order_read})
+      2'b10:   order_stored_next = order_stored_q + 8'd1;
+      2'b01:   order_stored_next = order_stored_q - 8'd1;
+      default: order_stored_next = order_stored_q;
+    endcase
+    case ({order_write, fire})
+      2'b10:   order_total_next = order_total_q + 8'd1;
+      2'b01:   order_total_next = order_total_q - 8'd1;
+      default: order_total_next = order_total_q;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_write_ptr_q <= '0;
@@ -171,8 +203,8 @@ module txc_gather
     end else begin
       order_write_ptr_q <= order_write_ptr_q + {6'd0, order_write};
       order_read_ptr_q  <= order_read_ptr_q + {6'd0, order_read};
-      order_stored_q    <= order_stored_q + {7'd0, order_write} - {7'd0, order_read};
-      order_total_q     <= order_total_q + {7'd0, order_write} - {7'd0, fire};
+      order_stored_q    <= order_stored_next;
+      order_total_q     <= order_total_next;
       fetch_valid_q     <= order_read | (fetch_valid_q & !fetch_to_head);
       head_valid_q      <= fetch_to_head | (head_valid_q & !fire);
     end
@@ -214,8 +246,9 @@ module txc_gather
     end
   end
 
-  assign taken = tex_valid_q & port_en & tex_ready;
-  assign fire  = quad_ready & (!tex_valid_q | taken);
+  // The assembly advances on the registered room of the output stage, so the late
+  // tex_ready reaches only the output stage's load enables and valid flops.
+  assign fire = quad_ready & !skid_valid_q;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -224,31 +257,58 @@ module txc_gather
     end
   end
 
-  // TEXEL OUTPUT REGISTER
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      assembled.data[128*r +: 128] = lane[r].data;
+      assembled.en[4*r +: 4]       = lane[r].en;
+    end
+  end
+
+  // OUTPUT STAGE
+  // A quad assembled while the output register waits goes to the skid register,
+  // which then refills the output register at the transfer.
+  assign taken       = tex_valid_q & port_en & tex_ready;
+  assign hold        = tex_valid_q & !taken;
+  assign output_load = !hold & (skid_valid_q | fire);
+  assign skid_load   = hold & fire;
+  assign output_next = skid_valid_q ? skid_q : assembled;
+
+  // The output register's clock also opens in reset, so that tex_en clears
+  // without a select after tex_ready.
   txc_clock_gate u_tex_gate (
     .clk         (clk),
-    .enable      (fire),
+    .enable      (output_load | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (tex_clk)
   );
 
+  txc_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
   always_ff @(posedge tex_clk) begin
-    for (int r = 0; r < 4; r++) begin
-      tex_data_q[128*r +: 128] <= lane[r].data;
+    tex_data_q <= output_next.data;
+    if (!rst_n) begin
+      tex_en_q <= '0;
+    end else begin
+      tex_en_q <= output_next.en;
     end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= assembled;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tex_valid_q <= 1'b0;
-      tex_en_q    <= '0;
+      tex_valid_q  <= 1'b0;
+      skid_valid_q <= 1'b0;
     end else begin
-      tex_valid_q <= fire | (tex_valid_q & !taken);
-      if (fire) begin
-        for (int r = 0; r < 4; r++) begin
-          tex_en_q[4*r +: 4] <= lane[r].en;
-        end
-      end
+      tex_valid_q  <= hold | skid_valid_q | fire;
+      skid_valid_q <= hold & (skid_valid_q | fire);
     end
   end
 
@@ -288,6 +348,7 @@ module txc_gather
     end
   end
 
+  // The skid register is full only behind a full output register.
   assign idle = (order_total_q == 8'd0) & (count_q == '0) & !(|in_valid_q) & !tex_valid_q;
 
 endmodule
