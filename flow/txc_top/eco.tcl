@@ -7,16 +7,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $rules_padded_masters -left 1 -right 1
 
 # TIMING ECO
-# The routed top is extracted, its missing port buffers are put back, and
-# setup and hold are repaired once more on the extracted wires at both
-# corners, with margins. Sign-off found what the flow's
-# estimate had passed: one scan input 2.3 ps short of hold at FF (run T2)
-# and one path from tex_ready 1.5 ps short of setup at SS (run T3).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
-set eco_spef [file join $build_dir eco.spef]
-write_spef $eco_spef
-read_spef $eco_spef
+# The routed top is extracted as sign-off extracts it, its missing port
+# buffers are put back, and setup and hold are repaired once more on the
+# extracted wires at both corners, with margins. Sign-off found what the
+# flow's estimate had passed: one scan input 2.3 ps short of hold at FF
+# (run T2) and one path from tex_ready 1.5 ps short of setup at SS (run T3).
+source [file join $flow_dir steps parasitics.tcl]
+time_on_extraction [file join $build_dir route.def] [file join $build_dir eco.spef]
 global_route -start_incremental
 
 # PORT BUFFERS
