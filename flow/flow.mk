@@ -84,7 +84,8 @@ $(FLOW_BUILD)/$(1)/route.inputs: $(FLOW_BUILD)/$(1)/cts.odb $(FLOW_ROOT)/$(1)/ro
 $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.inputs
 	$$(call run_stage,$(1),route,route)
 
-$(FLOW_BUILD)/$(1)/finish.inputs: $(FLOW_BUILD)/$(1)/route.odb $(FLOW_ROOT)/$(1)/eco.tcl $(FLOW_ROOT)/steps/finish.tcl
+$(FLOW_BUILD)/$(1)/finish.inputs: $(FLOW_BUILD)/$(1)/route.odb $(FLOW_ROOT)/$(1)/eco.tcl $(FLOW_ROOT)/steps/finish.tcl \
+  $(FLOW_ROOT)/steps/parasitics.tcl
 $(FLOW_BUILD)/$(1)/finish.odb: $(FLOW_BUILD)/$(1)/finish.inputs
 	$$(call run_stage,$(1),eco,finish)
 
@@ -180,10 +181,12 @@ define run_check
 endef
 
 .PHONY: flow-check flow-ci
-flow-check: $(FLOW_BUILD)/txc_slice/place.odb $(FLOW_BUILD)/txc_top/floorplan.odb $(wildcard $(FLOW_ROOT)/check/*.tcl) $(FLOW_ROOT)/txc_top/west_pins.txt
+flow-check: $(FLOW_BUILD)/txc_slice/place.odb $(FLOW_BUILD)/txc_top/floorplan.odb $(wildcard $(FLOW_ROOT)/check/*.tcl) $(FLOW_ROOT)/txc_top/west_pins.txt \
+  $(FLOW_ROOT)/power/bump_map.py signoff/txc_top.toml
 	$(call run_check,txc_slice,floorplan)
 	$(call run_check,txc_slice,place)
 	$(call run_check,txc_top,floorplan)
+	python3 $(FLOW_ROOT)/power/bump_map.py --check --def $(FLOW_BUILD)/txc_top/floorplan.def --toml signoff/txc_top.toml
 
 flow-ci:
 	$(MAKE) --no-print-directory SLICE_VIEW_STAGE=place flow-txc_slice-place flow-check $(FLOW_BUILD)/txc_top/slice_tracks.rpt

@@ -147,4 +147,55 @@ proc check_floorplan {} {
   verdict reserved_m7_tracks [expr {$open_reserved == 0 && $straps_on_reserved == 0}] \
     "[llength $reserved] reserved, $open_reserved routable, $straps_on_reserved supply shapes on them"
   verdict signal_layers [expr {[lindex [split $::signal_layers -] 1] eq "M7"}] "signal $::signal_layers"
+
+  # V7 CUTS AT M7 STRAP ENDS
+  # Every V7 cut of the grid needs 11 nm of M7 beyond it along the strap
+  # (V7.M7.EN.1), from the strap or from the via's own M7, over the whole die.
+  set enclosure [um 0.011]
+  set cuts 0
+  set short_ends 0
+  foreach net_name {VDD VSS} {
+    set m7_spans {}
+    set cut_boxes {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          if {[[$box getTechLayer] getName] eq "M7"} {
+            dict lappend m7_spans [$box xMin] [list [$box yMin] [$box yMax]]
+          }
+          continue
+        }
+        set via_m7 {}
+        set via_cuts {}
+        foreach shape [$box getViaBoxes] {
+          switch [[$shape getTechLayer] getName] {
+            M7 { set via_m7 [list [$shape yMin] [$shape yMax]] }
+            V7 { lappend via_cuts [list [$shape xMin] [$shape yMin] [$shape yMax]] }
+          }
+        }
+        foreach cut $via_cuts {
+          lappend cut_boxes [concat $cut [list $via_m7]]
+        }
+      }
+    }
+    foreach cut $cut_boxes {
+      lassign $cut x low high via_m7
+      incr cuts
+      set spans [expr {[dict exists $m7_spans [expr {$x}]] ? [dict get $m7_spans $x] : {}}]
+      if {$via_m7 ne ""} {
+        lappend spans $via_m7
+      }
+      set enclosed 0
+      foreach span $spans {
+        lassign $span span_low span_high
+        if {$span_low <= $low - $enclosure && $span_high >= $high + $enclosure} {
+          set enclosed 1
+        }
+      }
+      if {!$enclosed} {
+        incr short_ends
+      }
+    }
+  }
+  verdict v7_strap_ends [expr {$cuts > 0 && $short_ends == 0}] "$short_ends of $cuts V7 cuts without 11 nm of M7 along the strap"
 }

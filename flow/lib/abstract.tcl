@@ -134,14 +134,67 @@ foreach rect $pin_row_blocks {
   dict lappend replaced M6 $rect
 }
 
+# SUPPLY PIN SHAPES
+# Each M6 supply strap is written as shapes that meet end to end, each
+# centred on one of the strap's V5 cuts, where the slice draws its current.
+# A drop analysis at the top takes each shape's current at its middle, so
+# one shape the whole strap long put the copy's current on its centre line.
+set cut_columns {}
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getTechVia] ne "NULL" && [[$box getTechVia] getName] eq "VIA56"} {
+        lassign [$box getViaXY] x y
+        dict lappend cut_columns "$net_name $y" $x
+      }
+    }
+  }
+}
+
+proc split_at_cuts {net_name x1 y1 x2 y2} {
+  set key "$net_name [expr {($y1 + $y2) / 2}]"
+  if {![dict exists $::cut_columns $key]} {
+    error "ABSTRACT $net_name strap at y [dbu [expr {($y1 + $y2) / 2}]] has no V5 cut"
+  }
+  set cuts [lsort -integer -unique [dict get $::cut_columns $key]]
+  set rects {}
+  set low $x1
+  for {set index 0} {$index < [llength $cuts] - 1} {incr index} {
+    set high [expr {([lindex $cuts $index] + [lindex $cuts [expr {$index + 1}]]) / 2}]
+    lappend rects [list $low $y1 $high $y2]
+    set low $high
+  }
+  lappend rects [list $low $y1 $x2 $y2]
+  return $rects
+}
+
 set source [open $raw]
 set lines [split [read $source] \n]
 close $source
 set out [open [file join $abstract_dir $block_name.lef] w]
 set in_obs 0
 set layer ""
+set supply_pin ""
+set split_shapes 0
 foreach line $lines {
   set words [string trim $line]
+  if {[lindex $words 0] eq "PIN"} {
+    set supply_pin [expr {[lindex $words 1] in {VDD VSS} ? [lindex $words 1] : ""}]
+  } elseif {[lindex $words 0] eq "END" && [lindex $words 1] eq $supply_pin} {
+    set supply_pin ""
+  }
+  if {$supply_pin ne "" && [lindex $words 0] eq "LAYER"} {
+    set layer [lindex $words 1]
+  }
+  if {$supply_pin ne "" && $layer eq "M6" && [lindex $words 0] eq "RECT"} {
+    lassign [lmap value [lrange $words 1 4] {expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}}] x1 y1 x2 y2
+    foreach rect [split_at_cuts $supply_pin $x1 $y1 $x2 $y2] {
+      lassign $rect x1 y1 x2 y2
+      puts $out [format "        RECT %.3f %.3f %.3f %.3f ;" [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+      incr split_shapes
+    }
+    continue
+  }
   if {$words eq "OBS"} {
     set in_obs 1
   } elseif {$in_obs && $words eq "END"} {
@@ -164,4 +217,5 @@ foreach line $lines {
   puts $out $line
 }
 close $out
+puts "ABSTRACT $split_shapes M6 supply pin shapes, each centred on a V5 cut"
 puts "ABSTRACT [llength $strips] M6 obstruction strips around [llength [reserved_track_coords $block_name]] reserved tracks"

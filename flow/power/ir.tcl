@@ -47,11 +47,6 @@ read_sdc $::env(IR_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(IR_SPEF)
 
-# The kit gives M8 and M9 no resistance. The values are those of the kit's
-# extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
 set block [ord::get_db_block]
 
 # MACRO POWER
@@ -123,12 +118,12 @@ proc read_scope {scope} {
   return $pct
 }
 
-# Sets each macro's grid power and returns the block's total in W.
+# Sets each macro's power for the grid and returns the block's total in W.
 proc block_power {} {
   set total [lindex [sta::design_power [sta::cmd_scene]] 3]
   foreach inst [insts_of_masters [dict keys $::macro_estimate_mw]] {
     set watts [expr {[inst_power $inst] + 1e-3 * [dict get $::macro_estimate_mw [[$inst getMaster] getName]]}]
-    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    dict set ::macro_watts [$inst getName] $watts
     set total [expr {$total - [inst_power $inst] + $watts}]
   }
   if {$::block_name eq "txc_top"} {
@@ -142,7 +137,7 @@ proc block_power {} {
         error "no power for [$inst getName] in $::env(IR_SLICE_TABLE)"
       }
       set watts [dict get $slice_powers [$inst getName]]
-      set_pdnsim_inst_power -inst [$inst getName] -power $watts
+      dict set ::macro_watts [$inst getName] $watts
       set total [expr {$total - [inst_power $inst] + $watts}]
     }
   }
@@ -154,6 +149,7 @@ proc block_power {} {
 # copy that draws the most.
 set worst_scope ""
 set worst_watts 0.0
+set macro_watts {}
 set table [open [file join $out_dir power.tsv] w]
 foreach scope $scopes {
   set pct [read_scope $scope]
@@ -172,140 +168,18 @@ if {[llength $scopes] > 1} {
 }
 tee -file [file join $out_dir power.rpt] {report_power}
 
-# SOURCES
-# One line a feed point: x, y, size in um and volts.
-proc write_sources {path points volts} {
-  set stream [open $path w]
-  foreach point $points {
-    lassign $point x y size
-    puts $stream [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]
-  }
-  close $stream
-}
-
-# Centres in um of a net's strap shapes on one layer, across the strap.
-proc strap_centres {net_name layer_name} {
-  set centres {}
-  foreach swire [[$::block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
-        continue
-      }
-      if {[[$box getTechLayer] getDirection] eq "VERTICAL"} {
-        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / [$::block getDbUnitsPerMicron]}]
-      } else {
-        lappend centres [expr {([$box yMin] + [$box yMax]) / 2.0 / [$::block getDbUnitsPerMicron]}]
-      }
-    }
-  }
-  return [lsort -real -unique $centres]
-}
-
-proc nearest {value candidates} {
-  set best [lindex $candidates 0]
-  foreach candidate $candidates {
-    if {abs($candidate - $value) < abs($best - $value)} {
-      set best $candidate
-    }
-  }
-  return $best
-}
-
-# The slice is fed over its M6 pin shapes, where the top's V6 stacks land.
-# Squares of one feed pitch cover each shape end to end.
-set slice_feed_pitch 5.376
-proc pin_feeds {net_name} {
-  set dbu [$::block getDbUnitsPerMicron]
-  set points {}
-  foreach bterm [[$::block findNet $net_name] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set x_low [expr {[$box xMin] / double($dbu)}]
-        set x_high [expr {[$box xMax] / double($dbu)}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        for {set x [expr {$x_low + $::slice_feed_pitch / 2}]} {$x < $x_high} {set x [expr {$x + $::slice_feed_pitch}]} {
-          lappend points [list $x $y $::slice_feed_pitch]
-        }
-      }
-    }
-  }
-  return $points
-}
-
-# The top is fed from 16 um bumps, each rail's on a 50 um grid and the two
-# rails 25 um apart in x and y, centred on the die. Each bump sits on the
-# nearest M9 strap of its rail and feeds every strap point under it.
-set bump_pitch 50.0
-set bump_size 16.0
-set bump_offset 25.0
-proc bump_feeds {net_name rail_index} {
-  set die [$::block getDieArea]
-  set dbu [$::block getDbUnitsPerMicron]
-  set width [expr {[$die dx] / double($dbu)}]
-  set height [expr {[$die dy] / double($dbu)}]
-  set columns [expr {int(($width - $::bump_size - $::bump_offset) / $::bump_pitch) + 1}]
-  set rows [expr {int(($height - $::bump_size - $::bump_offset) / $::bump_pitch) + 1}]
-  set x_first [expr {($width - ($columns - 1) * $::bump_pitch - $::bump_offset) / 2 + $rail_index * $::bump_offset}]
-  set y_first [expr {($height - ($rows - 1) * $::bump_pitch - $::bump_offset) / 2 + $rail_index * $::bump_offset}]
-  set straps [strap_centres $net_name M9]
-  if {[llength $straps] == 0} {
-    error "net $net_name has no M9 straps"
-  }
-  set points {}
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [nearest [expr {$x_first + $column * $::bump_pitch}] $straps]
-    for {set row 0} {$row < $rows} {incr row} {
-      lappend points [list $x [expr {$y_first + $row * $::bump_pitch}] $::bump_size]
-    }
-  }
-  puts [format "IR %s %s bumps %d x %d from (%.3f, %.3f) um" $::block_name $net_name $columns $rows $x_first $y_first]
-  return $points
-}
-
-# STATIC DROP
-proc worst_node {path net_name} {
-  require_file $path
-  set stream [open $path]
-  gets $stream
-  set worst ""
-  while {[gets $stream line] >= 0} {
-    lassign [split $line ,] inst terminal layer x y volts
-    if {$worst eq "" || ($net_name eq "VDD" && $volts < [lindex $worst 3]) || ($net_name eq "VSS" && $volts > [lindex $worst 3])} {
-      set worst [list $inst $x $y $volts]
-    }
-  }
-  close $stream
-  if {$worst eq ""} {
-    error "no node in $path"
-  }
-  return $worst
-}
-
-set rail_index 0
-foreach net_name {VDD VSS} {
-  set volts [expr {$net_name eq "VDD" ? $supply_volts : 0.0}]
-  set_pdnsim_net_voltage -net $net_name -voltage $volts
-  if {$block_name eq "txc_slice"} {
-    set points [pin_feeds $net_name]
+# INSTANCE POWER
+# The drop analysis runs in a session of its own and takes each
+# instance's power from this table, macros with their estimates.
+set stream [open [file join $out_dir instances.tsv] w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $macro_watts $name]} {
+    set watts [dict get $macro_watts $name]
   } else {
-    set points [bump_feeds $net_name $rail_index]
+    set watts [inst_power $inst]
   }
-  if {[llength $points] == 0} {
-    error "no feed points for $net_name"
-  }
-  set sources [file join $out_dir $net_name.sources.csv]
-  write_sources $sources $points $volts
-  set voltages [file join $out_dir $net_name.voltage.csv]
-  file delete -force $voltages
-  tee -variable report [list analyze_power_grid -net $net_name -vsrc $sources -voltage_file $voltages \
-    -error_file [file join $out_dir $net_name.errors.txt]]
-  if {![regexp {Worstcase IR drop:\s*(\S+) V} $report -> drop_volts]} {
-    error "no IR report for $net_name"
-  }
-  set drop_pct [expr {100.0 * $drop_volts / $supply_volts}]
-  lassign [worst_node $voltages $net_name] inst x y node_volts
-  puts [format "IR %s %s feeds %d drop_pct %.3f drop_mv %.2f worst %s at (%s, %s)" \
-    $block_name $net_name [llength $points] $drop_pct [expr {1e3 * $drop_volts}] $inst $x $y]
-  incr rail_index
+  puts $stream "$name\t$watts"
 }
+close $stream
 puts [format "POWER %s scope %s total_mw %.2f" $block_name $worst_scope [expr {1e3 * $worst_watts}]]

@@ -38,9 +38,10 @@ $(POWER_BUILD)/$(1)/$(2).mark: power-inputs
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-POWER_IR_FILES_txc_slice := $(FLOW_BUILD)/txc_slice/finish.odb $(FLOW_BUILD)/txc_slice/finish.spef
+POWER_IR_FILES_txc_slice := $(FLOW_BUILD)/txc_slice/finish.odb $(FLOW_BUILD)/txc_slice/finish.spef \
+  $(FLOW_BUILD)/txc_slice/finish.def
 POWER_IR_FILES_txc_top := $(FLOW_BUILD)/txc_top/finish.odb $(FLOW_BUILD)/txc_top/finish.spef \
-  $(SLICE_ABSTRACT_DIR)/txc_slice_typical.lib
+  $(FLOW_BUILD)/txc_top/finish.def $(SLICE_ABSTRACT_DIR)/txc_slice_typical.lib $(SLICE_ABSTRACT_DIR)/txc_slice.lef
 
 $(foreach level,txc_slice txc_top,$(eval $(call power_mark,$(level),netlists,$(POWER_NETLISTS_$(level)))))
 $(foreach level,txc_slice txc_top,$(eval $(call power_mark,$(level),layout,$(POWER_IR_FILES_$(level)))))
@@ -82,12 +83,12 @@ $(foreach level,txc_slice txc_top,$(eval $(call power_vcd,$(level))))
 # The top takes each slice's power from the slice's own analysis.
 POWER_SLICE_TABLE := $(POWER_BUILD)/txc_slice/power.tsv
 POWER_IR_INPUTS_txc_slice :=
-POWER_IR_INPUTS_txc_top := $(POWER_SLICE_TABLE)
+POWER_IR_INPUTS_txc_top := $(POWER_SLICE_TABLE) signoff/txc_top.toml
 
 # Arguments: level.
 define power_ir
 $(POWER_BUILD)/$(1)/ir.rpt: $(POWER_BUILD)/$(1)/layout.mark $(POWER_BUILD)/$(1)/workload.vcd \
-  $(SDC_$(1)) flow/power/ir.tcl $(FLOW_ROOT)/lib/kit.tcl $(POWER_IR_INPUTS_$(1))
+  $(SDC_$(1)) flow/power/ir.tcl flow/power/ir_grid.tcl $(FLOW_ROOT)/lib/kit.tcl $(POWER_IR_INPUTS_$(1))
 	$$(need_pnr)
 	rm -f $$@
 	IR_BLOCK=$(1) IR_DB=$(FLOW_BUILD)/$(1)/finish.odb IR_SPEF=$(FLOW_BUILD)/$(1)/finish.spef \
@@ -96,7 +97,12 @@ $(POWER_BUILD)/$(1)/ir.rpt: $(POWER_BUILD)/$(1)/layout.mark $(POWER_BUILD)/$(1)/
 	  IR_SLICE_TABLE=$(POWER_SLICE_TABLE) SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
 	  $$(PNR) flow/power/ir.tcl > $(POWER_BUILD)/$(1)/ir.log 2>&1 \
 	  || { grep -E '^(IR|POWER)|Error' $(POWER_BUILD)/$(1)/ir.log | tail -20; exit 1; }
-	grep -E '^(IR|POWER) ' $(POWER_BUILD)/$(1)/ir.log > $$@.part
+	IR_BLOCK=$(1) IR_DEF=$(FLOW_BUILD)/$(1)/finish.def IR_DIR=$(POWER_BUILD)/$(1) \
+	  IR_POWER=$(POWER_BUILD)/$(1)/instances.tsv SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
+	  IR_SOURCES=signoff/txc_top.toml IR_SHORT_LAYERS="$(IR_SHORT_LAYERS)" \
+	  openroad -no_init -no_splash -exit flow/power/ir_grid.tcl > $(POWER_BUILD)/$(1)/ir_grid.log 2>&1 \
+	  || { grep -E '^(IR|POWER)|Error' $(POWER_BUILD)/$(1)/ir_grid.log | tail -20; exit 1; }
+	grep -h -E '^(IR|POWER) ' $(POWER_BUILD)/$(1)/ir.log $(POWER_BUILD)/$(1)/ir_grid.log > $$@.part
 	mv $$@.part $$@
 	@cat $$@
 
