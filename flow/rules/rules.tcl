@@ -16,6 +16,9 @@ set reserved_modulo(txc_top) 4
 set reserved_index(txc_top) 3
 set trunk_layers(txc_slice) {M5 M6}
 set trunk_layers(txc_top) {M6 M7}
+# Hardened partitions placed in each block
+set partitions(txc_slice) {}
+set partitions(txc_top) {txc_slice}
 
 proc padded_masters {min_pins} {
   set masters {}
@@ -96,7 +99,7 @@ switch $rules_mode {
     # Cell functions tell clock buffers and gates from registers.
     kit_read_libraries SS {}
     read_db $::env(RULES_DB)
-    rules_report [[ord::get_db] getChip] $::env(RULES_BLOCK) $::env(RULES_REPORT)
+    rules_report $::env(RULES_BLOCK) $partitions($::env(RULES_BLOCK)) $::env(RULES_REPORT)
   }
   default {
     error "unknown RULES_MODE $rules_mode"
