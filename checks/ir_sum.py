@@ -4,14 +4,16 @@ import json
 import math
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 SLICE = "txc_slice"
 TOP = "txc_top"
 SLICE_COPIES = 4
 RAILS = ("VDD", "VSS")
+# The specification's drop per rail over both levels. Each level's share is its locked limit.
 TOTAL_LIMIT_PERCENT = 3.0
-SHARE_PERCENT = {SLICE: 1.0, TOP: 2.0}
+SHARE_PERCENT = {}
 
 # REPORT FORMATS
 DROP_ITEM = re.compile(r"^([-+\d.eE]+) % \(at most ([-+\d.eE]+)\), ([-+\d.eE]+) mV at (\S+)")
@@ -20,6 +22,23 @@ BLOCK_POWER_NOTE = re.compile(rf"\beach {SLICE} counts with the ([-+\d.eE]+) mW 
 
 def number(value):
     return isinstance(value, (int, float)) and math.isfinite(value)
+
+
+def read_share(level, path, failures):
+    """The level's ir_drop_pct from its locked limits file, or None."""
+    try:
+        limits = tomllib.loads(Path(path).read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        failures.append(f"{level}: no readable limits file at {path} ({error})")
+        return None
+    if limits.get("kind") != "block":
+        failures.append(f"{level}: {path} is not a block's limits file")
+        return None
+    share = (limits.get("limits") or {}).get("ir_drop_pct")
+    if not number(share) or share <= 0:
+        failures.append(f"{level}: {path} gives no ir_drop_pct under [limits]")
+        return None
+    return float(share)
 
 
 def read_level(level, path, failures):
@@ -72,6 +91,8 @@ def read_level(level, path, failures):
 parser = argparse.ArgumentParser()
 parser.add_argument("--slice", required=True, help="the slice's sign-off report.json")
 parser.add_argument("--top", required=True, help="the top's sign-off report.json")
+parser.add_argument("--slice-limits", default=f"signoff/{SLICE}.limits.toml", help="the slice's locked limits")
+parser.add_argument("--top-limits", default=f"signoff/{TOP}.limits.toml", help="the top's locked limits")
 parser.add_argument("--report", required=True, help="file that receives the printed report")
 options = parser.parse_args()
 
@@ -93,8 +114,19 @@ def finish():
     sys.exit(1 if failures else 0)
 
 
+# SHARES
+for level, path in ((SLICE, options.slice_limits), (TOP, options.top_limits)):
+    share = read_share(level, path, failures)
+    if share is not None:
+        SHARE_PERCENT[level] = share
+if len(SHARE_PERCENT) < 2:
+    finish()
 say(f"IR SUM  static drop per rail, {SLICE} and {TOP} added, at most {TOTAL_LIMIT_PERCENT:.1f} %; "
-    f"shares {SLICE} {SHARE_PERCENT[SLICE]:.1f} %, {TOP} {SHARE_PERCENT[TOP]:.1f} %")
+    f"shares {SLICE} {SHARE_PERCENT[SLICE]:.1f} %, {TOP} {SHARE_PERCENT[TOP]:.1f} % "
+    f"({options.slice_limits}, {options.top_limits})")
+if sum(SHARE_PERCENT.values()) > TOTAL_LIMIT_PERCENT + 1e-9:
+    failures.append(f"the locked shares add to {sum(SHARE_PERCENT.values()):g} %, over {TOTAL_LIMIT_PERCENT:g} %")
+    finish()
 slice_level = read_level(SLICE, options.slice, failures)
 top_level = read_level(TOP, options.top, failures)
 for level, found in ((SLICE, slice_level), (TOP, top_level)):
@@ -102,6 +134,16 @@ for level, found in ((SLICE, slice_level), (TOP, top_level)):
         say(f"{level:<10}{found['path']} (verdict {found['verdict']})")
 if failures or not slice_level or not top_level:
     finish()
+
+# LIMIT THAT EACH REPORT APPLIED
+# A report judged against another limit comes from before the shares were last locked. The sum
+# is still printed, and the report fails at the end.
+stale = []
+for level, found in ((SLICE, slice_level), (TOP, top_level)):
+    for rail, values in sorted(found["rails"].items()):
+        if abs(values[1] - SHARE_PERCENT[level]) > 1e-6:
+            stale.append(f"{level}: drop/{rail} was judged against {values[1]:g} %, the locked limit is "
+                         f"{SHARE_PERCENT[level]:g} %, so the report is older than the limits")
 
 # SAME SLICE AT BOTH LEVELS
 # The top counts each slice copy with the power of the slice run that it found on the same GDS.
@@ -115,6 +157,7 @@ for path, digest in slice_level["inputs"].items():
     if path.endswith(".gds") and path in top_level["inputs"] and top_level["inputs"][path] != digest:
         failures.append(f"{path} differs between the two reports")
 if failures:
+    failures.extend(stale)
     finish()
 
 # SUM PER RAIL
@@ -157,6 +200,7 @@ slices_mw = SLICE_COPIES * slice_level["power_mw"]
 total = top_own + slices_mw
 if top_own <= 0:
     failures.append(f"{TOP}: its power {top_level['power_mw']:.4g} mW leaves nothing beside {SLICE_COPIES} slices")
+    failures.extend(stale)
     finish()
 drop = {level: max(values[0] for values in found["rails"].values()) for level, found in ((SLICE, slice_level), (TOP, top_level))}
 carried = {SLICE: slice_level["power_mw"], TOP: total}
@@ -185,4 +229,5 @@ else:
     say(f"The measured drops do not fit the {SHARE_PERCENT[SLICE]:.1f} %/{SHARE_PERCENT[TOP]:.1f} % split: {SLICE} uses "
         f"{used[SLICE]:.0f} % of its share and {TOP} {used[TOP]:.0f} %, and the worst rail sums to "
         f"{worst_sum:.3f} % of {TOTAL_LIMIT_PERCENT:.1f} %.")
+failures.extend(stale)
 finish()

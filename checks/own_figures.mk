@@ -6,6 +6,9 @@ VT_SLICE_NETLIST ?= $(SIGNOFF_SLICE_OUT)/layout/final.v
 VT_TOP_NETLIST ?= $(SIGNOFF_TOP_OUT)/layout/final.v
 IR_SLICE_REPORT ?= $(SIGNOFF_SLICE_OUT)/report.json
 IR_TOP_REPORT ?= $(SIGNOFF_TOP_OUT)/report.json
+# The levels' shares of the drop are their locked limits.
+IR_SLICE_LIMITS := signoff/txc_slice.limits.toml
+IR_TOP_LIMITS := signoff/txc_top.limits.toml
 
 .PHONY: check-vt-mix check-ir-sum
 
@@ -15,4 +18,5 @@ check-vt-mix:
 
 check-ir-sum:
 	mkdir -p build/checks/ir_sum
-	python3 checks/ir_sum.py --slice $(IR_SLICE_REPORT) --top $(IR_TOP_REPORT) --report build/checks/ir_sum/ir_sum.txt
+	python3 checks/ir_sum.py --slice $(IR_SLICE_REPORT) --top $(IR_TOP_REPORT) \
+	  --slice-limits $(IR_SLICE_LIMITS) --top-limits $(IR_TOP_LIMITS) --report build/checks/ir_sum/ir_sum.txt

@@ -4,8 +4,8 @@ Design review
 Each row is a fault shown in the plan by a concrete case, with its severity, the fix now in
 *Copal-TXC plan* and *Copal-TXC interface*, and the test or run that covers it. Rows R1 to R10
 come from the review of the first plan and S1 to S4 from the review of the fixed plan. Test
-names are the testbench's ``+test=`` runs. The result names the run that gave it: bench runs
-pass within sign-off run T3 at the top.
+names are the testbench's ``+test=`` runs, which *Verification* describes. The result names
+the run that gave it: bench runs pass within sign-off run T3 at the top.
 
 .. list-table::
    :header-rows: 1
@@ -86,10 +86,12 @@ pass within sign-off run T3 at the top.
      - high
      - Feed at every M9 strap point under 16 um micro-bump pads, each rail on a 50 um grid,
        stated as an integration assumption. M8 straps above the slices' M6 straps, joined by
-       V7, M7 and V6 stacks. The 1% and 2% split is checked at the first full pass.
-     - sign-off ir at both levels on the workload's activity, the two drops summing to at most
-       3%
-     - miss: top 3.14% on VDD and 4.18% on VSS at the assumed bumps (T3), slice 0.61% (S4), 3.76% and 4.79% in all
+       V7, M7 and V6 stacks. The split of 1% and 2% is checked at the first full pass, and
+       after it moves to 0.8% in the slice and 2.2% in the top.
+     - sign-off ir at both levels on the workload's activity, and the IR sum script holding
+       the two drops to at most 3% and each to its share
+     - miss: slice 0.61% against 0.8% (S4), top 3.14% on VDD and 4.18% on VSS against 2.2% at
+       the assumed bumps (T3), 3.76% and 4.79% in all
    * - R8
      - ``scan_en`` registered at the slice port puts a scan flop on its own enable, and from the
        second shift edge the slice's scan enable follows chain data and corrupts all chains.
@@ -114,7 +116,8 @@ pass within sign-off run T3 at the top.
      - The write scheduler takes the banks when staging holds more than ``FILL_DEPTH`` - 2
        beats.
      - ``test=limits`` with one slice's head busy and fills for two slices interleaved, the
-       waiting slice's fill latency compared with the reference model
+       mean fill wait of both slices held to at most 3 cycles (fixed bounds, not a figure of
+       the reference model)
      - pass (T3)
    * - S1
      - The synchronizer output falls asynchronously, and the port-enable flop and the first

@@ -73,7 +73,7 @@ The top's grid is fed from the chip's micro-bumps, and its IR budget rests on on
 about them. Each rail's pads are 16 um micro-bump pads on a 50 um grid, the two rails offset by
 25 um in x and y, with a feed at every M9 strap point under a pad. The chip must place its
 bumps and their connection to the block's M9 straps to match. The block's static drop budget
-is 1.0% in each slice and 2.0% in the top, 3% in all, counted from the bumps. The drop above
+is 0.8% in each slice and 2.2% in the top, 3% in all, counted from the bumps. The drop above
 the bumps is the chip's. M8 and M9 carry power over the whole block.
 
 Routing over the block

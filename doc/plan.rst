@@ -63,7 +63,13 @@ Top units:
   that reads the table by id and makes the drop check, and the broadcast register that drives
   the fill bus to all four slices with a per-slice valid.
 - ``txc_gather`` holds the read side of the quad-order FIFO, per-slice buffers of 8 entries,
-  the assembly of 16 texels and the ``tex_`` output register.
+  the assembly of 16 texels and a ``tex_`` output stage of two entries, the output register
+  with a skid register behind it. The assembly pops a quad whenever the skid register is
+  empty, which is a registered condition. A quad assembled while the output register waits
+  goes to the skid register and moves to the output register at the next transfer, so
+  ``tex_ready`` reaches only the load enables and valid flops of the stage. While
+  ``tex_ready`` is high the skid register stays empty and quads go straight to the output
+  register.
 - ``txc_ring_node`` holds the ring registers, the shadows and the ring side of the
   configuration, snapshot and invalidate handshakes. The core side (configuration registers,
   counters, invalidate control) is a separate core-clocked block next to it.
@@ -85,16 +91,16 @@ Slice units:
   flops and the bank write scheduler. ``FILL_DEPTH`` is 8, with 2 to 8 accepted. It was planned
   at 4, but the first synthesis gave about 15,200 cells per slice at 4 against the estimate of
   26,000, so it is set to the top of its range, which comes nearest the estimate. The slice is
-  still about 36% below it at 8 (about 16,600 cells), and we leave it there rather than add
-  logic.
+  still 36% below it at 8 (16,618 cells at RTL freeze, section Cells by unit), and we leave it
+  there rather than add logic.
 - ``txc_bank_array``, four bank wrappers and their port muxes.
 
 Each functional slice port is registered inside the slice next to its pin, and each
 functional spine net is registered on the top's side, so each crossing has a full cycle. No
 combinational path runs from a top input to a top output. On the core-clock ports, valid and
-payload inputs enter registers through at most a multiplexer, while ``tex_ready`` and
-``l2_req_ready`` reach the load enables of the ``tex_`` output register, the gather's buffer
-pops and the ``l2_req_`` output and staging registers through a few gates.
+payload inputs enter registers through at most a multiplexer. ``tex_ready`` reaches the load
+enables and valid flops of the gather's output stage, and ``l2_req_ready`` the load enables of
+the ``l2_req_`` output and staging registers, each through a few gates.
 
 Hit path
 ~~~~~~~~
@@ -742,9 +748,10 @@ from y = 98.848 to 147.904 um, 49.056 um high. The slice clock pins sit at x = 7
 spine's two edges, symmetric about its centre line at y = 123.376 um.
 
 The logic of the top was estimated at about 14,000 cells (1,820 um2) plus 515 um2 of macros,
-about 15% of the spine, so that each unit stays near its pins. Synthesis gives about 34,300
-cells, 2.4 times the estimate and most of them in the gather, and the spine is about 65% full
-after repair. Rows exist only in the spine, so the channels hold no cells (run P6).
+about 15% of the spine, so that each unit stays near its pins. Synthesis at RTL freeze gives
+34,355 cells, 2.5 times the estimate and half of them in the gather (section Cells by unit),
+and the spine is about 65% full after repair. Rows exist only in the spine, so the channels
+hold no cells (run P6).
 
 - The crossbar, the gather assembly and the ``tex_`` register sit at the west end.
 - Both top RAMs sit at the east end, pins facing west: the miss table RAM and, beside it on the
@@ -853,14 +860,17 @@ The grid is fed from the chip's bumps. We assume 16 um micro-bump pads, each rai
 under a pad. That gives 6 by 5 VDD pads and 5 by 4 VSS pads inside the die, with two M9 straps
 under each. The assumption is stated in *Integration notes*, and the top's sign-off
 configuration gives those feed points as the grid's sources.
-The static drop is 1.0% in the slice and 2.0% in the top, 3% in all. With about 110 to
-130 mW on the die (1.4 to 1.6 W/mm2, with 4 mW per data bank and 1.5 mW per other macro) the
-split is an estimate, checked against the power of the workload at the first full pass.
-That pass measured 256.4 mW (run T3), 3.5 W/mm2: each slice draws 56.0 mW, 50.0 mW of it in its
-SRAMs, and the top's own logic 32.3 mW. The slice drops 0.61% (S4), 61% of its share, while the
-top drops 3.14% on VDD and 4.18% on VSS, twice its share, so the split does not hold at that
-power. At the measured drop per milliwatt the top's grid would stay within 2.0% up to about
-123 mW. The project's IR sum script (``make check-ir-sum``) prints this comparison.
+The static drop is 0.8% in the slice and 2.2% in the top, 3% in all, because the top's grid
+carries the current of all four slices and their drops add. The plan first set 1.0% and 2.0%,
+an estimate from about 110 to 130 mW on the die (1.4 to 1.6 W/mm2, with 4 mW per data bank and
+1.5 mW per other macro), to be checked against the power of the workload at the first full
+pass. That pass measured 256.4 mW (run T3), 3.5 W/mm2: each slice draws 56.0 mW, 50.0 mW of it
+in its SRAMs, and the top's own logic 32.3 mW. The slice dropped 0.61% (S4) and the top 3.14%
+on VDD and 4.18% on VSS, so 0.2% of the total moved from the slice to the top. The slice's
+0.61% is 77% of its new share. The top's drop is 1.9 times its share, and at the measured drop
+per milliwatt its grid would stay within 2.2% up to about 135 mW. The project's IR sum script
+(``make check-ir-sum``) takes the two shares from the locked limits and prints this
+comparison.
 
 Reserved tracks, padding and trunks
 -----------------------------------
@@ -911,17 +921,17 @@ Budgets
      - 100 ps over all ``core_clk`` flops and RAM clock pins, flat, split 40 ps in the slice,
        40 ps in the top and 20 ps between them
    * - Static IR drop
-     - 1.0% in the slice and 2.0% in the top, 3% in all
+     - 0.8% in the slice and 2.2% in the top, 3% in all
    * - Macro power
      - 4 mW per data bank, 1.5 mW per other macro (estimates)
    * - Vt
      - SLVT at most 32% of cells at each level, LVT for flops, clock buffers and the rest
    * - Cells
-     - slice about 26,000, top about 14,000, 118,000 in all (estimates). The gather and
-       crossbar buffers alone are about 5,800 flops at the top, so the first synthesis decides
+     - slice 16,618 and top 34,355, 100,827 in all, from synthesis at RTL freeze with
+       ``FILL_DEPTH`` at 8. The estimates were 26,000, 14,000 and 118,000. The gather and
+       crossbar buffers alone are about 5,800 flops at the top, so the first synthesis decided
        the planned sizes. The sign-off configuration plans 52,000 and 28,000 cells and fails a
-       synthesis above 1.5 times those. Synthesis gives 16,587 per slice at ``FILL_DEPTH`` 8 and
-       34,246 at the top (runs P4, P5).
+       synthesis above 1.5 times those.
    * - Throughput
      - 13 texels per cycle on the sustained workload
 
@@ -941,3 +951,128 @@ Sizes and margins
   Padding adds about 2.4 points.
 - The spine was planned about 15% full and is full at 34,246 cells (run P5).
 - The bank ceiling is 14.2 texels per cycle against the target of 13.
+
+Cells by unit
+-------------
+
+The planned sizes were estimates, and synthesis replaces them. The slice has 16,618 cells
+against the estimate of 26,000, 36% below it even with ``FILL_DEPTH`` at 8, the top of its
+range. The top has 34,355 against 14,000, 2.5 times the estimate, mostly in the gather's
+per-slice buffers and its choice of four lanes from any buffer entry, and in the crossbar's
+queues. We neither pad nor cut function to meet the estimates.
+
+The figures come from the synthesized netlists ``build/synth/txc_slice/synth.v`` and
+``build/synth/txc_top/synth.v`` of the RTL at freeze (commit 3e75859, whose files match the
+checksums that synthesis recorded for its inputs). Macros and the slice copies are not counted.
+The netlists are flat. Registers and clock gates keep their unit in the instance name, and the
+other cells have generated names, so each of those is counted with the unit whose registers,
+macros or pins its fan-out reaches. A cell whose fan-out reaches only pins is counted with the
+unit of the registers that drive it, and a cell whose fan-out reaches several units stands in
+its own row.
+
+.. list-table:: ``txc_slice``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Registers and clock gates
+     - Other cells
+     - Total
+   * - ``txc_req_buffer``
+     - 307
+     - 104
+     - 411
+   * - ``txc_tag_check``
+     - 241
+     - 614
+     - 855
+   * - ``txc_line_state``
+     - 1,408
+     - 7,769
+     - 9,177
+   * - ``txc_defer_fifo``
+     - 81
+     - 489
+     - 570
+   * - ``txc_read_head``
+     - 169
+     - 754
+     - 923
+   * - ``txc_fill_stage``
+     - 2,143
+     - 318
+     - 2,461
+   * - ``txc_bank_array``
+     - 0
+     - 1,051
+     - 1,051
+   * - pin registers and stage-3 reset copies
+     - 329
+     - 49
+     - 378
+   * - ties and buffers at the output pins
+     - 0
+     - 8
+     - 8
+   * - logic reaching several units
+     - 0
+     - 784
+     - 784
+   * - all
+     - 4,678
+     - 11,940
+     - 16,618
+
+.. list-table:: ``txc_top``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Registers and clock gates
+     - Other cells
+     - Total
+   * - ``txc_req_xbar``
+     - 2,240
+     - 5,871
+     - 8,111
+   * - ``txc_miss_table``
+     - 863
+     - 1,982
+     - 2,845
+   * - ``txc_fill_router``
+     - 1,084
+     - 1,373
+     - 2,457
+   * - ``txc_gather``
+     - 5,447
+     - 11,551
+     - 16,998
+   * - ``txc_ring_node``
+     - 398
+     - 1,317
+     - 1,715
+   * - ``txc_core_ctrl``
+     - 560
+     - 1,246
+     - 1,806
+   * - ``txc_reset``
+     - 18
+     - 21
+     - 39
+   * - ties and buffers at the output pins
+     - 0
+     - 6
+     - 6
+   * - logic reaching several units
+     - 0
+     - 378
+     - 378
+   * - all
+     - 10,610
+     - 23,745
+     - 34,355
+
+Registers include 14 clock gates in the slice and 84 at the top. The slice's other cells sit
+mostly in the line state, where the update logic of the 128 pending-read counters takes
+7,769 cells. The bank array's cells are the port multiplexers in front of the
+bank pins.

@@ -1,0 +1,376 @@
+Verification
+============
+
+One self-checking testbench, ``txc_tb``, drives ``txc_top`` at its ports and judges every
+transfer against *Copal-TXC interface*. Sign-off runs it at both levels from the run lists in
+``designs/txc_top.json`` and ``designs/txc_slice.json``. At ``txc_top`` it judges the whole
+design. At ``txc_slice`` the same bench and the same runs judge the slice where it stands
+(instance ``dut.u_slice0``), so its coverage and mutants count the slice. Neither level has an
+extra bench, and the 12 runs are the most that sign-off allows. The bench runs in Verilator on
+the RTL (sign-off's bench check), and sign-off's gatesim check repeats every run on the
+synthesized and the final netlists, from three random start states and from all ones. Together
+the runs take about 9.4 s on the RTL against the 40 s that sign-off allows.
+
+Bench
+-----
+
+Each texel is a fixed hash of its line address and texel number, so a texel read from a wrong
+line, row, bank or word half shows as a mismatch. The bench keeps its own random generator,
+so ``+seed`` alone fixes the stimulus, and every input changes at the falling edge, so a path
+from an input to an output shows between edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Role
+   * - ``txc_tb``
+     - clocks (``core_clk`` from ``+period_ns``, ``ring_clk`` at 10 ns with a 3.217 ns offset),
+       the resets, the watchdog, the run selected by ``+test``, and the line
+       ``RESULT ... PASS`` and ``BENCH PASS`` or ``BENCH FAIL`` at the end
+   * - ``txc_request_driver``
+     - offers quads on ``req_`` and holds each until it is taken, with random payload while
+       ``req_valid`` is low
+   * - ``txc_scoreboard``
+     - records every accepted quad, drives ``tex_ready``, checks each ``tex_`` transfer for
+       order, data, enables and zero lanes, measures latency and counts the extra bank cycles
+       that the selects need, and forgets the quads in flight from the fourth edge of a core
+       reset
+   * - ``txc_l2_model``
+     - answers ``l2_req_`` with two beats after a programmable latency, beat gap and beat
+       order, interleaved or in order, with random ready and valid. It drops every outstanding
+       request when ``core_rst_n`` is low, injects beats for ids that are not outstanding, and
+       fails an id reused while outstanding, a line requested twice and more misses than the
+       configured limit
+   * - ``txc_ring_master``
+     - sends ring packets, checks that each one returns with its ack, data or pass-through,
+       and judges every STATUS and CMD read against the windows of *Copal-TXC interface*,
+       section Configuration and snapshot handshakes
+   * - ``txc_port_monitor``
+     - fails a core handshake or payload output that changes between core edges and a ring
+       output that changes between ring edges, a port open while its logic is in reset (from
+       the fourth core edge that sees ``core_rst_n`` low through F15, and on the ring from H3
+       through G4), and a valid withdrawn or a payload changed before ready. It counts whether
+       the access waiting at a port is taken at the first edge that opens it
+   * - ``txc_tb_pkg``
+     - quad and packet types, register offsets, the texel hash, the random generator, the
+       expected data of a quad and its extra bank cycles
+
+Runs
+----
+
+Cycle counts are those of sign-off run T3. Our own rebuild of the bench on the frozen RTL
+(commit 3e75859) repeats them exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 32 10
+
+   * - Run
+     - Drives
+     - Checks
+     - Cycles
+   * - ``+test=directed``
+     - first and second touch of lines, secondary hits on a reservation, round robin in set 5
+       of slice 2, four pending ways in one set with a fifth tag, bank conflicts, beat 1 before
+       beat 0 into a used way, a victim next to a held way, interleaved beats of 16 and 24
+       misses, beats for ids that are not outstanding, and the protocol models' cases
+       (*Protocol models*)
+     - lowest free id after reset, miss counts, in-order tag stall that holds no other slice,
+       TAG_STALLS, BANK_CONFLICTS, DROPPED_BEATS, held lines unchanged, all counters
+     - 23,810
+   * - ``+test=limits``
+     - miss table full at miss_limit 64, 5, 0 and 100, each deferred FIFO full, the quad-order
+       FIFO full, ``tex_ready`` low for 500 cycles, 600 all-hit quads of four requests to one
+       slice, and one slice's head busy while fills for two slices interleave
+     - outstanding misses equal to the limit, at least 128 entries taken before each FIFO
+       stops the port, ``req_ready`` low under backpressure, at least 15.0 texels a cycle on
+       the one-slice stream (the reference model gives 15.71, measured 15.69), mean fill wait
+       at most 3 cycles and 120 quads in at most 1,000 cycles (measured 0.17, 0.23 and 733)
+     - 9,144
+   * - ``+test=latency``
+     - lone hits to every slice, quads over four slices, quads of four requests to one slice
+       and to one line, and one missing quad
+     - a lone hit and a quad over four slices take at most 9 cycles. Prints
+       ``FIGURE hit_latency_cycles`` (12), which the top's goal holds at 12 at most
+     - 912
+   * - ``+test=random +seed=1``
+     - 6,000 random quads on a small pool of lines that moves over the sets, same-line
+       requests, footprints, partial enables and empty quads; L2 beats in request order, beat 0
+       first, latency 5 to 60; random ready on every port; random ring operations and stray
+       beats alongside
+     - every transfer, every ring packet, register values, all counters at the end
+     - 29,463
+   * - ``+test=random +seed=2``
+     - as seed 1, with beats interleaved, either beat first, latency 1 to 150
+     - as seed 1
+     - 47,543
+   * - ``+test=reset``
+     - 20 resets in random traffic (7 core alone, 7 ring alone, 6 both), each in the cycle
+       after a transfer on one of four ports, at five phases of a core cycle, each at its
+       minimum length plus 0 to 0.87 core cycle, with CTRL away from its default and, for ring
+       resets, a CTRL write waiting at the closed ring port
+     - port windows, the first open cycle of ``req_`` and ``ring_in_``, CTRL and STATUS
+       afterwards, all counters after each reset
+     - 28,646
+   * - ``+test=reset_transfer``
+     - measures a CTRL transfer from the ring to the core (105 core cycles in T3), then resets
+       at each offset into such a transfer: core alone at every core cycle from 0 to 114, ring
+       alone and both at every ring cycle from 0 to 9
+     - the quad waiting at ``req_`` taken in the first open cycle, CTRL after the reset (the
+       new value after a core reset, the default after a ring reset), STATUS, counters
+     - 100,237
+   * - ``+test=reset_misses``
+     - 72 misses with fills held, so 64 are outstanding, then each reset kind at its minimum
+       length; 12 core resets while counters are read back to back, stepped 8 core cycles
+       apart after a snapshot
+     - nothing kept by the L2 and nothing resent after a core reset, every line misses again,
+       the 8 waiting misses sent after a ring reset; shadows keep their values through the
+       reset and read 0 ten ring cycles after it
+     - 12,845
+   * - ``+test=invalidate``
+     - invalidates idle, with traffic in flight, with quads still offered, with quads queued in
+       the crossbar and misses waiting for ``l2_req_ready``; a core reset during an invalidate,
+       an invalidate right after a core reset, a core reset right after done, a ring reset
+       during an invalidate
+     - no quad taken while an invalidate is pending, every line misses afterwards, CMD and
+       STATUS on reads at consecutive ring edges
+     - 10,269
+   * - ``+test=registers``
+     - node id 0xA7, every register after reset, CTRL writes, writes to read-only and unlisted
+       offsets, packets for other nodes, a burst of 16 packets, counting on and off, CMD
+     - reset values, read-only registers unchanged, packets for other nodes unchanged, one
+       packet a cycle through the node, exact counter values, count_enable, STATUS after CMD
+     - 7,161
+   * - ``+test=victims``
+     - every set of every slice filled, hits back to back on one line, a hit then a miss in one
+       set, every line replaced, 8 to 23 pending reads on every line, 100 reads held on one
+       line, and round robin after two core resets in sets 3, 12, 19 and 28
+     - the victim chosen in each case by the miss counts that follow, no miss while every way
+       of a set has a reader
+     - 22,877
+   * - ``+test=workload``
+     - the sustained workload of *Sustained workload*, 16,384 quads of bilinear footprints
+       along a 256 x 256 raster
+     - 262,144 texels, one miss per line (4,096), no bank conflict in the reference, all
+       counters. Prints ``FIGURE texels_per_cycle`` (14.152), which the top's goal holds at 13
+       at least
+     - 18,932
+
+The VCD of the workload for the flow's IR analysis comes from the same bench, run on the
+finished netlists by ``make power-vcd-txc_slice`` and ``make power-vcd-txc_top``
+(``tests/power``). It writes 2,048 cycles from the 4,096th quad and is not one of the 12 runs.
+
+Reset tests
+-----------
+
+The specification asks for four kinds of reset test. The table gives the run that covers each
+and what it leaves out. Each miss stands in ``signoff/pending`` under the key given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Test
+     - Covered by
+     - Left out
+   * - Each reset alone in mid-traffic
+     - ``+test=reset`` (7 core and 7 ring resets in random traffic, each in the cycle after a
+       quad taken, ``tex_valid``, ``l2_req_valid`` or a fill beat taken, at five phases),
+       ``+test=reset_misses`` (each reset with 64 misses outstanding), ``+test=invalidate``
+       (each reset during an invalidate), ``+test=reset_transfer`` (115 core and 10 ring
+       resets with traffic)
+     - nothing
+   * - An access in the first cycle after each reset ends
+     - ``+test=reset`` and ``+test=reset_transfer``. A quad waits at ``req_`` through every core
+       reset and must be taken at the first edge with ``req_ready`` high, which came at F18 in
+       each of the 122 core resets alone. A CTRL write waits at ``ring_in_`` through every ring
+       reset and must be taken at the first edge with ``ring_in_ready`` high, then reads back.
+       The first quad runs on a CTRL that differs from the default, which the L2 model's
+       limit check holds
+     - ``l2_fill_``: after a core reset the L2 model offers no beat until a new miss, so no beat
+       waits at the port when ``l2_fill_ready`` first rises (``reset_fill_first_access``)
+   * - The resets at their minimum length, alone and together, from a random start state
+     - every reset of the bench is 64 core cycles (60.352 ns) or 8 ring cycles (80 ns) long,
+       plus up to 0.87 core cycle in ``+test=reset``; both together assert in one cycle and each
+       rises at its own minimum. They start from the states that random traffic leaves, on the
+       RTL and on both netlists (gatesim). The four-state check holds both resets together at
+       their minimum from an all-unknown start, for the control outputs only
+     - the first reset from a random start state: ``power_on`` holds both resets for about
+       113 core cycles and 10.6 ring cycles, so no reset at its minimum length, alone or
+       together, starts from a random state with traffic after it
+       (``reset_minimum_from_random_start``)
+   * - The resets in each cycle of a transfer between the clocks
+     - ``+test=reset_transfer`` for the configuration transfer from the ring to the core: core
+       reset alone in each core cycle from 0 to 114 (the transfer measured 105), ring alone and
+       both in each ring cycle from 0 to 9
+     - the snapshot transfer from the core to the ring: ``+test=reset_misses`` places 12 core
+       resets 8 core cycles apart over 88 core cycles, and no ring reset is placed in it on
+       purpose (``reset_snapshot_cycles``)
+
+The port monitor checks the closed windows on every reset of every run. After a core reset
+alone the ports opened 18 edges after ``core_rst_n`` rose in all 122 resets of
+``+test=reset`` and ``+test=reset_transfer``, within the interface's bound of 8 ring cycles.
+The bench prints the worst reopening (89 cycles, after both resets) but does not judge it.
+
+Design review cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - Id
+     - Case
+     - Covered by
+   * - R1
+     - texel and request credit loops against their buffers
+     - ``+test=workload`` (``FIGURE texels_per_cycle``), ``+test=limits`` (one-slice quads at
+       15.0 texels a cycle or more, from the reference model's 15.71, and the busy-head stream)
+   * - R2
+     - beat 1 first, filled set before the last write
+     - ``+test=directed`` (beat 1 first into a used way and a fresh line, interleaved beats,
+       both beats back to back with the head waiting, a request that meets the last beat),
+       ``+test=random +seed=2``, the Murphi models (*Protocol models*)
+   * - R3
+     - old beats after a core reset with 64 misses outstanding
+     - ``+test=reset_misses`` (core reset with 64 outstanding, nothing resent, every line
+       missed again), ``+test=directed`` (beats for ids 0, 1, 2, 50, 61 and 63 that are not
+       outstanding, DROPPED_BEATS, held lines read back), stray beats in both random runs
+   * - R4
+     - handshake outputs moved by the asynchronous reset
+     - ``+test=reset`` at five phases of a cycle and ``+test=reset_transfer``, with the port
+       monitor's edge and window checks in every run
+   * - R5
+     - ports reopened before the pipeline and the reload
+     - ``+test=reset`` and ``+test=reset_transfer``, first open cycle with CTRL away from its
+       default
+   * - R6
+     - slice M6 tracks off the top's grid
+     - the floorplan check (``slice_track_alignment``) and the rule report on the routed top
+   * - R7
+     - static IR drop of the top
+     - sign-off's ir check at both levels on the workload's activity and the IR sum script
+   * - R8
+     - ``scan_en`` registered at the slice port
+     - the scan shift simulation through all 37 chains
+   * - R9
+     - latency of four requests to one slice
+     - ``+test=latency`` (``FIGURE hit_latency_cycles``)
+   * - R10
+     - fill credits of a slice whose head reads every cycle
+     - ``+test=limits``, busy head with fills for two slices interleaved, against fixed bounds
+       (mean fill wait at most 3 cycles, 120 quads in at most 1,000 cycles) rather than a
+       figure of the reference model
+
+Own scripts
+-----------
+
+These cover what the sign-off command does not measure. Each fails when it cannot run, when a
+report section is missing or when a line does not parse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Script
+     - Entry
+     - Checks
+   * - Scan shift
+     - ``tools/scan_shift.sh``, ``tests/scan``; ``make check-scan-slice``,
+       ``make check-scan-top``
+     - traces every chain from ``scan_out`` back to ``scan_in`` through the netlist, with only
+       the reset synchronizers off the chains (8 chains in the slice, 37 at the top with the
+       slice netlist in its four places), then shifts a 16-bit LFSR stream with runs of 0 and 1
+       up to 16 long through all chains for twice the longest chain. Each output must stay
+       unknown until its own length has flushed it and match the stream at every edge after
+   * - Four-state reset
+     - ``tools/four_state.sh``, ``tests/reset``; ``make check-four-state-slice``,
+       ``make check-four-state-top``
+     - RTL and netlists from an all-unknown start in four states, both resets together at
+       their minimum lengths. 10 control outputs of the slice and 9 of the top must be known
+       from the edge at which their reset has acted (at the top E3 or E6, H1 or H2) for 400
+       cycles
+   * - Flat timing
+     - ``checks/flat_timing.tcl``; ``make check-flat-timing``
+     - the top and slice netlists with each slice's SPEF under its instance path, ``func`` and
+       ``shift`` at SS and FF: every instance linked, at least 99.9% of drivers annotated,
+       setup and hold slack at least 0, no unclocked register, and core skew at most 100 ps
+       over every ``core_clk`` register and SRAM clock pin
+   * - Vt mix
+     - ``checks/vt_mix.py``; ``make check-vt-mix``
+     - SLVT at most 32% of the kit's logic cells of each final netlist and of the whole (four
+       slices and the top), tap, fill and decap cells counted apart
+   * - IR sum
+     - ``checks/ir_sum.py``; ``make check-ir-sum``
+     - per rail, the slice's and the top's drops from the two sign-off reports add to at most
+       3%, each level stays within its share (``ir_drop_pct`` of its locked limits), each report
+       was judged against that share, and both reports rest on the same slice GDS and power
+   * - Rule report
+     - ``flow/rules``; ``make flow-rules-report-txc_slice``, ``make flow-rules-report-txc_top``
+     - on the finished databases, with the rules derived from the kit at build time: zero
+       signal segments on reserved tracks, padding intact, all trunk wiring on its named
+       layers, and the top's nets over the slices on the slices' reserved tracks
+   * - Floorplan check
+     - ``flow/check``; ``make flow-check`` in CI
+     - slice utilization, 3:2 outline and snaps, bank pairs on the north edge, RAMs at the
+       middle of the pin edge, macro orientation and halos, bank channel density, pins on the
+       south edge on M5 tracks clear of straps, the clock pin at the centre, routing layers,
+       reserved tracks closed, 8 balanced chains on ``scan_en``; top 6:5 outline, slice
+       orientation, spine, plain channels of at most 12 um, west pin order, track alignment of
+       the four copies, pin sides, reserved M7 tracks and routing layers
+
+Mutant survivors
+----------------
+
+Sign-off's mutants check passes at both levels, so it asks for no ``mutants.keep`` entry. Such
+an entry would take a whole module out of the draw, which neither survivor warrants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 40 30
+
+   * - Level
+     - Result
+     - Survivor
+     - Verdict
+   * - ``txc_slice`` (S4)
+     - 30 of 30, control 19 of 20
+     - 94: ``rtl/slice/txc_tag_check.sv:277``, ``reset_tag_n`` stuck at 0 in the reset of
+       ``u_tag_check.victim_pointer``
+     - not equivalent, a gap of the bench (``victim_round_robin_sets``)
+   * - ``txc_top`` (T3)
+     - 29 of 30, control 20 of 20
+     - 10: ``rtl/top/txc_core_ctrl.sv:106``, the reset of ``u_core_ctrl.inv_req_q`` lost
+     - equivalent at the ports
+
+We checked each with a hand-made copy of the frozen RTL that carries the change, run through
+the 12 runs in Verilator, and compared the cycle count and result of every run with those of
+the unchanged RTL.
+
+Victim pointers. The reset value of the pointers cannot be seen at a port. At every reset all
+128 lines of a slice are invalid with zero counts, so a start pointer of k in a set gives the
+same port events with the ways of that set renamed by k. A way is visible only inside the slice
+(tag RAM half, bank rows), because ``l2_req_`` carries the line and an id and ``tex_`` carries
+texels by line. The copy with every pointer reset to 2 gave the same cycle count and result in
+all 12 runs. Survivor 94 is not that change, however. Yosys, which reads the RTL for the
+mutants check, expands the reset of the 32 pointers into one enable each, and the mutant holds
+the enable of set 18 active, so that pointer returns to way 0 in every cycle without a
+reservation in set 18. Victims in set 18 are then the lowest way with a zero count instead of
+the next one in turn. The copy that does this passes all 12 runs, but the two random runs take
+29,219 and 42,665 cycles instead of 29,463 and 47,543, because other lines are evicted. The
+bench tells round robin from the lowest free way only in a few sets (3, 5, 12, 19, 27, 28 and
+31), and in none of its runs does set 18 show the difference. A version of ``+test=victims``
+that checks round robin after a core reset in all 32 sets (eight rounds instead of two, round r
+over sets r + 3, r + 11, r + 19 and r + 27 modulo 32) fails that copy and adds 3,648 cycles to
+the run. The bench does not have it yet, and the miss stands in ``signoff/pending``.
+
+Invalidate request. ``inv_req_q`` reaches a port only through the hold of ``req_ready`` and the
+invalidate sequence, and the ports stay closed until the core's reload from the ring has landed
+and 8 cycles have passed. The reload writes ``inv_req_q`` before the ports open, and without its
+reset the register also follows each copy during the reset itself. A stale 1 can start an
+invalidate in the first cycles after the release, on a cache that the reset has already
+emptied, and the done flag it sets is the reloaded request. The copy without the reset gave the
+same cycle count and result in all 12 runs, including the core reset during an invalidate in
+``+test=invalidate``, where the register holds 1 at the reset.
