@@ -79,9 +79,9 @@
       "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2",
       "+test=reset_transfer",
-      "+test=reset_misses",
+      "+test=reset_misses +verilator+rand+reset+2",
       "+test=invalidate",
       "+test=registers",
       "+test=victims",

@@ -8,8 +8,11 @@ design. At ``txc_slice`` the same bench and the same runs judge the slice where 
 (instance ``dut.u_slice0``), so its coverage and mutants count the slice. Neither level has an
 extra bench, and the 12 runs are the most that sign-off allows. The bench runs in Verilator on
 the RTL (sign-off's bench check), and sign-off's gatesim check repeats every run on the
-synthesized and the final netlists, from three random start states and from all ones. Together
-the runs take about 9.4 s on the RTL against the 40 s that sign-off allows.
+synthesized and the final netlists, from three random start states and from all ones. The two
+runs that start at the minimum reset lengths (``+test=reset`` and ``+test=reset_misses``) also
+pass ``+verilator+rand+reset+2``, so they start from a random state on the RTL as well, where
+the bench check otherwise starts every flop at 0. Together the runs take about 18 s on the RTL
+against the 40 s that sign-off allows.
 
 Bench
 -----
@@ -40,9 +43,10 @@ from an input to an output shows between edges.
    * - ``txc_l2_model``
      - answers ``l2_req_`` with two beats after a programmable latency, beat gap and beat
        order, interleaved or in order, with random ready and valid. It drops every outstanding
-       request when ``core_rst_n`` is low, injects beats for ids that are not outstanding, and
-       fails an id reused while outstanding, a line requested twice and more misses than the
-       configured limit
+       request when ``core_rst_n`` is low, injects beats for ids that are not outstanding (in
+       ``+test=reset`` one from the first edge after each core reset, held at ``l2_fill_``
+       until taken), and fails an id reused while outstanding, a line requested twice and more
+       misses than the configured limit
    * - ``txc_ring_master``
      - sends ring packets, checks that each one returns with its ack, data or pass-through,
        and judges every STATUS and CMD read against the windows of *Copal-TXC interface*,
@@ -52,7 +56,9 @@ from an input to an output shows between edges.
        output that changes between ring edges, a port open while its logic is in reset (from
        the fourth core edge that sees ``core_rst_n`` low through F15, and on the ring from H3
        through G4), and a valid withdrawn or a payload changed before ready. It counts whether
-       the access waiting at a port is taken at the first edge that opens it
+       the access waiting at ``req_``, ``l2_fill_`` or ``ring_in_`` is taken at the first edge
+       that opens it. The ring rules apply from the first ring reset, since a ring domain that
+       has not been reset since power-up is held to none
    * - ``txc_tb_pkg``
      - quad and packet types, register offsets, the texel hash, the random generator, the
        expected data of a quad and its extra bank cycles
@@ -60,8 +66,8 @@ from an input to an output shows between edges.
 Runs
 ----
 
-Cycle counts are those of sign-off run T3. Our own rebuild of the bench on the frozen RTL
-(commit 3e75859) repeats them exactly.
+Cycle counts are those of sign-off's bench check on the current RTL (the frozen RTL with the
+gather's changed output stage), which gives the same counts at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +85,7 @@ Cycle counts are those of sign-off run T3. Our own rebuild of the bench on the f
        (*Protocol models*)
      - lowest free id after reset, miss counts, in-order tag stall that holds no other slice,
        TAG_STALLS, BANK_CONFLICTS, DROPPED_BEATS, held lines unchanged, all counters
-     - 23,810
+     - 23,842
    * - ``+test=limits``
      - miss table full at miss_limit 64, 5, 0 and 100, each deferred FIFO full, the quad-order
        FIFO full, ``tex_ready`` low for 500 cycles, 600 all-hit quads of four requests to one
@@ -87,8 +93,8 @@ Cycle counts are those of sign-off run T3. Our own rebuild of the bench on the f
      - outstanding misses equal to the limit, at least 128 entries taken before each FIFO
        stops the port, ``req_ready`` low under backpressure, at least 15.0 texels a cycle on
        the one-slice stream (the reference model gives 15.71, measured 15.69), mean fill wait
-       at most 3 cycles and 120 quads in at most 1,000 cycles (measured 0.17, 0.23 and 733)
-     - 9,144
+       at most 3 cycles and 120 quads in at most 1,000 cycles (measured 0.27, 0.20 and 713)
+     - 9,123
    * - ``+test=latency``
      - lone hits to every slice, quads over four slices, quads of four requests to one slice
        and to one line, and one missing quad
@@ -101,34 +107,46 @@ Cycle counts are those of sign-off run T3. Our own rebuild of the bench on the f
        first, latency 5 to 60; random ready on every port; random ring operations and stray
        beats alongside
      - every transfer, every ring packet, register values, all counters at the end
-     - 29,463
+     - 27,066
    * - ``+test=random +seed=2``
      - as seed 1, with beats interleaved, either beat first, latency 1 to 150
      - as seed 1
-     - 47,543
-   * - ``+test=reset``
-     - 20 resets in random traffic (7 core alone, 7 ring alone, 6 both), each in the cycle
-       after a transfer on one of four ports, at five phases of a core cycle, each at its
-       minimum length plus 0 to 0.87 core cycle, with CTRL away from its default and, for ring
-       resets, a CTRL write waiting at the closed ring port
-     - port windows, the first open cycle of ``req_`` and ``ring_in_``, CTRL and STATUS
-       afterwards, all counters after each reset
-     - 28,646
+     - 46,292
+   * - ``+test=reset +verilator+rand+reset+2``
+     - power-up from a random state with both resets from time 0 at exactly their minimum
+       lengths (``core_rst_n`` 64 core cycles, ``ring_rst_n`` 8 ring cycles), then 20 resets in
+       random traffic (7 core alone, 7 ring alone, 6 both), each in the cycle after a transfer
+       on one of four ports, at five phases of a core cycle, each at its minimum length plus 0
+       to 0.87 core cycle, with CTRL away from its default and, for ring resets, a CTRL write
+       waiting at the closed ring port. After each core reset the L2 model holds a beat for an
+       id that is not outstanding at ``l2_fill_`` from the first edge after the release
+     - CTRL, STATUS and all counters after power-up, port windows, the first open cycle of
+       ``req_``, ``l2_fill_`` and ``ring_in_`` (13 beats, each taken in the first cycle of
+       ``l2_fill_ready``), CTRL and STATUS afterwards, all counters after each reset, the
+       beat in DROPPED_BEATS
+     - 29,007
    * - ``+test=reset_transfer``
-     - measures a CTRL transfer from the ring to the core (105 core cycles in T3), then resets
+     - measures a CTRL transfer from the ring to the core (105 core cycles), then resets
        at each offset into such a transfer: core alone at every core cycle from 0 to 114, ring
        alone and both at every ring cycle from 0 to 9
      - the quad waiting at ``req_`` taken in the first open cycle, CTRL after the reset (the
        new value after a core reset, the default after a ring reset), STATUS, counters
      - 100,237
-   * - ``+test=reset_misses``
-     - 72 misses with fills held, so 64 are outstanding, then each reset kind at its minimum
-       length; 12 core resets while counters are read back to back, stepped 8 core cycles
-       apart after a snapshot
-     - nothing kept by the L2 and nothing resent after a core reset, every line misses again,
-       the 8 waiting misses sent after a ring reset; shadows keep their values through the
-       reset and read 0 ten ring cycles after it
-     - 12,845
+   * - ``+test=reset_misses +verilator+rand+reset+2``
+     - power-up from a random state with the core reset alone from time 0 for exactly 64 core
+       cycles, the ring domain left as it powered up, then the ring reset alone for exactly 8
+       ring cycles from the next ring edge. 72 misses with fills held, so 64 are outstanding,
+       then each reset kind at its minimum length. The snapshot period measured by counter
+       reads on every ring edge (6 to 7 ring cycles), then 114 resets while counters are read
+       back to back, placed from a snapshot landing pinned to one ring edge: the core reset
+       alone at each of 96 core cycles, the ring reset alone and both at each of 9 ring
+       cycles, which is one snapshot period and two ring cycles more
+     - CTRL, STATUS and all counters after power-up, nothing kept by the L2 and nothing
+       resent after a core reset, every line misses again, the 8 waiting misses sent after a
+       ring reset. Shadows keep their values through a core reset and read 0 ten ring cycles
+       after it. After a ring reset alone they read 0 until the kept counts appear and the
+       counts from then on, and after both they read 0. All counters after every reset
+     - 87,384
    * - ``+test=invalidate``
      - invalidates idle, with traffic in flight, with quads still offered, with quads queued in
        the crossbar and misses waiting for ``l2_req_ready``; a core reset during an invalidate,
@@ -136,7 +154,7 @@ Cycle counts are those of sign-off run T3. Our own rebuild of the bench on the f
        during an invalidate
      - no quad taken while an invalidate is pending, every line misses afterwards, CMD and
        STATUS on reads at consecutive ring edges
-     - 10,269
+     - 10,216
    * - ``+test=registers``
      - node id 0xA7, every register after reset, CTRL writes, writes to read-only and unlisted
        offsets, packets for other nodes, a burst of 16 packets, counting on and off, CMD
@@ -146,10 +164,13 @@ Cycle counts are those of sign-off run T3. Our own rebuild of the bench on the f
    * - ``+test=victims``
      - every set of every slice filled, hits back to back on one line, a hit then a miss in one
        set, every line replaced, 8 to 23 pending reads on every line, 100 reads held on one
-       line, and round robin after two core resets in sets 3, 12, 19 and 28
+       line, and round robin after eight core resets, round r in sets r + 3, r + 11, r + 19 and
+       r + 27, each set taking 1 to 3 further misses before its reset
      - the victim chosen in each case by the miss counts that follow, no miss while every way
-       of a set has a reader
-     - 22,877
+       of a set has a reader, and round robin from the reset value of every one of the 32 set
+       pointers: the first line of a set, missing again with every count at zero, takes way 1
+       and evicts the second line rather than way 0, the lowest free way
+     - 27,448
    * - ``+test=workload``
      - the sustained workload of *Sustained workload*, 16,384 quads of bilinear footprints
        along a 256 x 256 raster
@@ -165,8 +186,8 @@ finished netlists by ``make power-vcd-txc_slice`` and ``make power-vcd-txc_top``
 Reset tests
 -----------
 
-The specification asks for four kinds of reset test. The table gives the run that covers each
-and what it leaves out. Each miss stands in ``signoff/pending`` under the key given here.
+The specification asks for four kinds of reset test. The table gives the runs that cover each
+and what they leave out.
 
 .. list-table::
    :header-rows: 1
@@ -188,31 +209,49 @@ and what it leaves out. Each miss stands in ``signoff/pending`` under the key gi
        each of the 122 core resets alone. A CTRL write waits at ``ring_in_`` through every ring
        reset and must be taken at the first edge with ``ring_in_ready`` high, then reads back.
        The first quad runs on a CTRL that differs from the default, which the L2 model's
-       limit check holds
-     - ``l2_fill_``: after a core reset the L2 model offers no beat until a new miss, so no beat
-       waits at the port when ``l2_fill_ready`` first rises (``reset_fill_first_access``)
+       limit check holds. In ``+test=reset`` the L2 model also offers a beat for an id that is
+       not outstanding from the first edge after each of the 13 core releases and holds it at
+       ``l2_fill_``. It must be taken at the first edge with ``l2_fill_ready`` high and counted
+       in DROPPED_BEATS, which held in all 13
+     - nothing
    * - The resets at their minimum length, alone and together, from a random start state
      - every reset of the bench is 64 core cycles (60.352 ns) or 8 ring cycles (80 ns) long,
-       plus up to 0.87 core cycle in ``+test=reset``; both together assert in one cycle and each
-       rises at its own minimum. They start from the states that random traffic leaves, on the
-       RTL and on both netlists (gatesim). The four-state check holds both resets together at
-       their minimum from an all-unknown start, for the control outputs only
-     - the first reset from a random start state: ``power_on`` holds both resets for about
-       113 core cycles and 10.6 ring cycles, so no reset at its minimum length, alone or
-       together, starts from a random state with traffic after it
-       (``reset_minimum_from_random_start``)
+       plus up to 0.87 core cycle in ``+test=reset``. Both together assert in one cycle and
+       each rises at its own minimum. ``+test=reset`` starts from power-up with both resets
+       from time 0 at exactly these lengths, and ``+test=reset_misses`` with the core reset
+       alone at 64 core cycles from time 0 while the ring domain runs as it powered up, then
+       the ring reset alone at 8 ring cycles. Both runs check CTRL, STATUS and every counter
+       after power-up and run their traffic after it. They start from a random state on the
+       RTL (``+verilator+rand+reset+2``) and, in gatesim, on both netlists from three random
+       states and from all ones. On the final netlist of run T3 both passed from gatesim's
+       three random starts and from all ones. The later resets start from the states that
+       random traffic leaves. The four-state check holds both resets together at their minimum from an
+       all-unknown start, for the control outputs only
+     - the ring reset alone first from power-up, with the core domain running as it powered
+       up, since the bench's core-side models cannot judge a core that has never been reset
    * - The resets in each cycle of a transfer between the clocks
      - ``+test=reset_transfer`` for the configuration transfer from the ring to the core: core
        reset alone in each core cycle from 0 to 114 (the transfer measured 105), ring alone and
-       both in each ring cycle from 0 to 9
-     - the snapshot transfer from the core to the ring: ``+test=reset_misses`` places 12 core
-       resets 8 core cycles apart over 88 core cycles, and no ring reset is placed in it on
-       purpose (``reset_snapshot_cycles``)
+       both in each ring cycle from 0 to 9. ``+test=reset_misses`` for the snapshot transfer
+       from the core to the ring: the snapshot lands every 6 to 7 ring cycles, and from a
+       landing pinned to one ring edge by reads on every edge the core reset alone is placed in
+       each of 96 core cycles, the ring reset alone and both in each of 9 ring cycles, which
+       covers one whole snapshot period and two ring cycles more. Counters are read back to
+       back through each reset (546 reads in core resets alone and 709 after them, 110 after
+       ring resets alone and 110 after both)
+     - nothing
 
 The port monitor checks the closed windows on every reset of every run. After a core reset
 alone the ports opened 18 edges after ``core_rst_n`` rose in all 122 resets of
 ``+test=reset`` and ``+test=reset_transfer``, within the interface's bound of 8 ring cycles.
-The bench prints the worst reopening (89 cycles, after both resets) but does not judge it.
+The bench prints the worst reopening (86 cycles in ``+test=reset``, after both resets) but does
+not judge it.
+
+We saw each new check fail once on a hand-made copy of the RTL in the build folder, run through
+the 12 runs in Verilator. A fill router that loses the beat taken in the first cycle of
+``l2_fill_ready`` after a reset fails ``+test=reset`` (DROPPED_BEATS reads 0, expected 1) and
+no other run. A ring node whose reset leaves the counter shadows fails ``+test=reset_misses``
+(27 shadow reads after both resets, 3 in each of the 9 ring offsets) and no other run.
 
 Design review cases
 -------------------
@@ -325,7 +364,9 @@ Mutant survivors
 ----------------
 
 Sign-off's mutants check passes at both levels, so it asks for no ``mutants.keep`` entry. Such
-an entry would take a whole module out of the draw, which neither survivor warrants.
+an entry would take a whole module out of the draw, which neither survivor warrants. With the
+current bench the top's mutants check gives the same result as in T3, and its coverage stays at
+100% of lines and branches.
 
 .. list-table::
    :header-rows: 1
@@ -339,8 +380,9 @@ an entry would take a whole module out of the draw, which neither survivor warra
      - 30 of 30, control 19 of 20
      - 94: ``rtl/slice/txc_tag_check.sv:277``, ``reset_tag_n`` stuck at 0 in the reset of
        ``u_tag_check.victim_pointer``
-     - not equivalent, a gap of the bench (``victim_round_robin_sets``)
-   * - ``txc_top`` (T3)
+     - not equivalent, caught by ``+test=victims`` since its eight rounds (on the hand-made
+       copy below, not yet in a sign-off mutants run of the slice)
+   * - ``txc_top`` (T3, current bench)
      - 29 of 30, control 20 of 20
      - 10: ``rtl/top/txc_core_ctrl.sv:106``, the reset of ``u_core_ctrl.inv_req_q`` lost
      - equivalent at the ports
@@ -358,13 +400,13 @@ all 12 runs. Survivor 94 is not that change, however. Yosys, which reads the RTL
 mutants check, expands the reset of the 32 pointers into one enable each, and the mutant holds
 the enable of set 18 active, so that pointer returns to way 0 in every cycle without a
 reservation in set 18. Victims in set 18 are then the lowest way with a zero count instead of
-the next one in turn. The copy that does this passes all 12 runs, but the two random runs take
-29,219 and 42,665 cycles instead of 29,463 and 47,543, because other lines are evicted. The
-bench tells round robin from the lowest free way only in a few sets (3, 5, 12, 19, 27, 28 and
-31), and in none of its runs does set 18 show the difference. A version of ``+test=victims``
-that checks round robin after a core reset in all 32 sets (eight rounds instead of two, round r
-over sets r + 3, r + 11, r + 19 and r + 27 modulo 32) fails that copy and adds 3,648 cycles to
-the run. The bench does not have it yet, and the miss stands in ``signoff/pending``.
+the next one in turn. With two rounds of round robin after a core reset, in sets 3, 12, 19 and
+28, the copy that does this passed all 12 runs. ``+test=victims`` now checks round robin after
+a core reset in all 32 sets (eight rounds, round r over sets r + 3, r + 11, r + 19 and r + 27
+modulo 32), and in each set the first line, missing again with every count at zero, must evict
+the second line and not the fifth. The copy fails it in round 7 (sets 10, 18, 26 and 2) with 2
+errors and passes the other 11 runs, whose random runs take 26,260 and 45,263 cycles instead
+of 27,066 and 46,292. The eight rounds add 4,571 cycles to the run.
 
 Invalidate request. ``inv_req_q`` reaches a port only through the hold of ``req_ready`` and the
 invalidate sequence, and the ports stay closed until the core's reload from the ring has landed
