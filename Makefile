@@ -127,7 +127,7 @@ ci-floorplan: ci-place-slice synth-top
 # A step that fails is listed, and the later steps still run where they can.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_STEPS := flow-slice signoff-slice flow-top signoff-top rules-slice rules-top flat-timing \
-  vt-mix ir-sum scan-slice scan-top four-state-slice four-state-top floorplan views
+  vt-mix ir-sum scan-slice scan-top four-state-slice four-state-top floorplan views model-compare
 SIGNOFF_CHECKS := CHECK_SLICE_NETLIST=build/flow/txc_slice/finish.v CHECK_TOP_NETLIST=build/flow/txc_top/finish.v
 
 signoff: synth-slice synth-top
@@ -171,3 +171,5 @@ signoff-floorplan:
 	$(MAKE) --no-print-directory flow-check
 signoff-views:
 	$(MAKE) --no-print-directory views
+signoff-model-compare:
+	$(MAKE) --no-print-directory check-model-compare

@@ -137,7 +137,10 @@ $(SLICE_VIEW_SDC): $(SLICE_VIEW_SDC).inputs
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC_txc_slice) > $@
 
-$(SLICE_ABSTRACT_DIR)/txc_slice_%.lib.inputs: $(SLICE_VIEW_DB) $(SLICE_VIEW_MARK) $(SLICE_VIEW_SDC) $(FLOW_ROOT)/lib/timing_view.tcl $(FLOW_ROOT)/txc_slice/setup.tcl content-force
+# The finished layout's views time its extracted parasitics, so they follow
+# the SPEF too.
+$(SLICE_ABSTRACT_DIR)/txc_slice_%.lib.inputs: $(SLICE_VIEW_DB) $(SLICE_VIEW_MARK) $(SLICE_VIEW_SDC) $(FLOW_ROOT)/lib/timing_view.tcl $(FLOW_ROOT)/txc_slice/setup.tcl \
+  $(if $(filter finish,$(SLICE_VIEW_STAGE)),$(FLOW_BUILD)/txc_slice/finish.spef) content-force
 	$(content_sums)
 # Made by a pattern, so kept by name beside its view.
 .SECONDARY: $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT_DIR)/txc_slice_$(corner).lib.inputs)

@@ -1,3 +1,77 @@
+# OBSTRUCTION REWRITE
+# Copies the router's abstract with the obstructions of each layer in
+# replaced, a dict of layer to rectangles in database units, put in place
+# of its own. Given pin_shapes, each RECT of a pin is passed to it with the
+# pin's name, its layer and the rectangle in database units. It returns
+# the rectangles to write instead, or an empty list to keep the line.
+proc write_obstructions {raw_path lef_path replaced {pin_shapes {}}} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set source [open $raw_path]
+  set lines [split [read $source] \n]
+  close $source
+  set out [open $lef_path.tmp w]
+  set in_obs 0
+  set layer ""
+  set pin ""
+  set pin_layer ""
+  set written [dict create]
+  foreach line $lines {
+    set words [string trim $line]
+    if {[lindex $words 0] eq "PIN"} {
+      set pin [lindex $words 1]
+    } elseif {$pin ne "" && [lindex $words 0] eq "END" && [lindex $words 1] eq $pin} {
+      set pin ""
+    }
+    if {$pin ne "" && [lindex $words 0] eq "LAYER"} {
+      set pin_layer [lindex $words 1]
+    }
+    if {$pin ne "" && $pin_shapes ne "" && [lindex $words 0] eq "RECT"} {
+      set rect [lmap value [lrange $words 1 4] {expr {round($value * $units)}}]
+      set rects [{*}$pin_shapes $pin $pin_layer $rect]
+      if {[llength $rects] > 0} {
+        foreach rect $rects {
+          lassign $rect x1 y1 x2 y2
+          puts $out [format "        RECT %.3f %.3f %.3f %.3f ;" [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+        }
+        continue
+      }
+    }
+    if {$words eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $words eq "END"} {
+      set in_obs 0
+    }
+    if {$in_obs && [lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+      puts $out $line
+      if {[dict exists $replaced $layer]} {
+        foreach rect [dict get $replaced $layer] {
+          lassign $rect x1 y1 x2 y2
+          puts $out [format "      RECT %.3f %.3f %.3f %.3f ;" [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+        }
+        dict set written $layer 1
+      }
+      continue
+    }
+    if {$in_obs && [dict exists $replaced $layer] && [lindex $words 0] eq "RECT"} {
+      continue
+    }
+    puts $out $line
+  }
+  close $out
+  foreach layer_name [dict keys $replaced] {
+    if {![dict exists $written $layer_name]} {
+      error "ABSTRACT the router's abstract has no $layer_name obstruction to replace"
+    }
+  }
+  file rename -force $lef_path.tmp $lef_path
+}
+
+# The hand-off views source this file for the procedure above alone.
+if {[info exists ::abstract_procedures_only]} {
+  return
+}
+
 source [file join [file dirname [info script]] .. txc_slice setup.tcl]
 
 stage_open $::env(VIEW_STAGE)
@@ -168,54 +242,15 @@ proc split_at_cuts {net_name x1 y1 x2 y2} {
   return $rects
 }
 
-set source [open $raw]
-set lines [split [read $source] \n]
-close $source
-set out [open [file join $abstract_dir $block_name.lef] w]
-set in_obs 0
-set layer ""
-set supply_pin ""
 set split_shapes 0
-foreach line $lines {
-  set words [string trim $line]
-  if {[lindex $words 0] eq "PIN"} {
-    set supply_pin [expr {[lindex $words 1] in {VDD VSS} ? [lindex $words 1] : ""}]
-  } elseif {[lindex $words 0] eq "END" && [lindex $words 1] eq $supply_pin} {
-    set supply_pin ""
+proc supply_pin_shapes {pin layer rect} {
+  if {$pin ni {VDD VSS} || $layer ne "M6"} {
+    return {}
   }
-  if {$supply_pin ne "" && [lindex $words 0] eq "LAYER"} {
-    set layer [lindex $words 1]
-  }
-  if {$supply_pin ne "" && $layer eq "M6" && [lindex $words 0] eq "RECT"} {
-    lassign [lmap value [lrange $words 1 4] {expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}}] x1 y1 x2 y2
-    foreach rect [split_at_cuts $supply_pin $x1 $y1 $x2 $y2] {
-      lassign $rect x1 y1 x2 y2
-      puts $out [format "        RECT %.3f %.3f %.3f %.3f ;" [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
-      incr split_shapes
-    }
-    continue
-  }
-  if {$words eq "OBS"} {
-    set in_obs 1
-  } elseif {$in_obs && $words eq "END"} {
-    set in_obs 0
-  }
-  if {$in_obs && [lindex $words 0] eq "LAYER"} {
-    set layer [lindex $words 1]
-    puts $out $line
-    if {[dict exists $replaced $layer]} {
-      foreach rect [dict get $replaced $layer] {
-        lassign $rect x1 y1 x2 y2
-        puts $out [format "      RECT %.3f %.3f %.3f %.3f ;" [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
-      }
-    }
-    continue
-  }
-  if {$in_obs && [dict exists $replaced $layer] && [lindex $words 0] eq "RECT"} {
-    continue
-  }
-  puts $out $line
+  set rects [split_at_cuts $pin {*}$rect]
+  incr ::split_shapes [llength $rects]
+  return $rects
 }
-close $out
+write_obstructions $raw [file join $abstract_dir $block_name.lef] $replaced supply_pin_shapes
 puts "ABSTRACT $split_shapes M6 supply pin shapes, each centred on a V5 cut"
 puts "ABSTRACT [llength $strips] M6 obstruction strips around [llength [reserved_track_coords $block_name]] reserved tracks"

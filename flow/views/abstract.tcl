@@ -1,5 +1,7 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source [file join $flow_dir lib floorplan.tcl]
+set abstract_procedures_only 1
+source [file join $flow_dir lib abstract.tcl]
 source [file join $flow_dir rules tracks.tcl]
 source $::env(RULES_FILE)
 
@@ -260,44 +262,7 @@ foreach layer_name [lsort -unique [concat [dict keys $depths] $reserved_name]] {
   dict set replaced $layer_name $rects
 }
 
-set source [open $raw]
-set lines [split [read $source] \n]
-close $source
-set out [open $::env(VIEW_LEF).tmp w]
-set in_obs 0
-set layer ""
-set written [dict create]
-foreach line $lines {
-  set words [string trim $line]
-  if {$words eq "OBS"} {
-    set in_obs 1
-  } elseif {$in_obs && $words eq "END"} {
-    set in_obs 0
-  }
-  if {$in_obs && [lindex $words 0] eq "LAYER"} {
-    set layer [lindex $words 1]
-    puts $out $line
-    if {[dict exists $replaced $layer]} {
-      foreach rect [dict get $replaced $layer] {
-        lassign $rect x1 y1 x2 y2
-        puts $out [format "      RECT %.3f %.3f %.3f %.3f ;" [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
-      }
-      dict set written $layer 1
-    }
-    continue
-  }
-  if {$in_obs && [dict exists $replaced $layer] && [lindex $words 0] eq "RECT"} {
-    continue
-  }
-  puts $out $line
-}
-close $out
-foreach layer_name [dict keys $replaced] {
-  if {![dict exists $written $layer_name]} {
-    error "ABSTRACT the router's abstract has no $layer_name obstruction to replace"
-  }
-}
-file rename -force $::env(VIEW_LEF).tmp $::env(VIEW_LEF)
+write_obstructions $raw $::env(VIEW_LEF) $replaced
 
 dict for {layer_name edges} $depths {
   set bands_text [lmap {edge depth} $edges {format "%s %.3f um" $edge [dbu $depth]}]

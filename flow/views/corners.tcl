@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] verdict.tcl]
 set report_path [lindex $argv 0]
 set corners {slow typical fast}
 set paths [lrange $argv 1 end]
@@ -121,13 +122,4 @@ foreach name [dict keys [dict get $figures slow]] {
     }
   }
 }
-foreach fault $faults {
-  puts $report "FAULT $fault"
-}
-close $report
-puts [exec cat $report_path.tmp]
-if {[llength $faults] > 0} {
-  file rename -force $report_path.tmp $report_path.failed
-  exit 1
-}
-file rename -force $report_path.tmp $report_path
+close_report $report $report_path $faults

@@ -5,6 +5,9 @@ VIEWS_DIR ?= build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_ROOT := $(FLOW_ROOT)/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+# Constraints are checked where sign-off times them.
+VIEW_TIMED_CORNERS := slow fast
 VIEW_LEVELS := txc_slice txc_top
 TCLSH ?= tclsh
 
@@ -71,25 +74,78 @@ $(VIEWS_WORK)/$(1)/names.rpt: $(VIEWS_WORK)/$(1)/names.inputs
 $(VIEWS_DIR)/$(1)/$(1).spef: $(VIEW_FLOW)/$(1)/finish.spef $(VIEW_FLOW)/$(1)/finish.odb $(VIEWS_WORK)/$(1)/names.rpt
 	$$(call view_copy,$$<,$(VIEW_FLOW)/$(1)/finish.odb,$(VIEW_FLOW)/$(1)/finish.inputs)
 
-$(VIEWS_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
 $(VIEWS_WORK)/$(1)/$(1).pins.inputs: $(VIEW_FLOW)/$(1)/finish.odb $(VIEWS_ROOT)/pins.tcl $(FLOW_ROOT)/lib/floorplan.tcl
 $(VIEWS_DIR)/$(1)/$(1).pins: $(VIEWS_WORK)/$(1)/$(1).pins.inputs
 	$$(call view_run,$(1),pins,pins,VIEW_PINS=$$@)
 	@grep '^PINS' $(VIEWS_WORK)/$(1)/pins.log
 
 # Delays fall from the slow corner to the fast one in every view.
-$(VIEWS_WORK)/$(1)/corners.rpt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).lib) $(VIEWS_ROOT)/corners.tcl
+$(VIEWS_WORK)/$(1)/corners.rpt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).lib) $(VIEWS_ROOT)/corners.tcl $(VIEWS_ROOT)/verdict.tcl
 	@mkdir -p $$(@D)
 	$(TCLSH) $(VIEWS_ROOT)/corners.tcl $$@ $$(filter %.lib,$$^)
 
 .PHONY: views-$(1)
-views-$(1): $(call view_files,$(1)) $(VIEWS_WORK)/$(1)/corners.rpt
+views-$(1): $(call view_files,$(1)) $(VIEWS_WORK)/$(1)/corners.rpt $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(1)/$(1).$(mode).sdc.rpt)
 endef
 
 $(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
+
+# CONSTRAINTS
+# The project's constraints take their port budgets from the sign-off
+# helper, which the hand-off does not have. Each mode's file is written by
+# the timer once the constraints are read, with the slow and the fast
+# corner loaded, so the reference pins stand resolved. Read back alone on
+# the handed-off netlist and parasitics, the file must time every endpoint
+# as the project's constraints do at each corner, to within 1 ps.
+VIEW_BLOCKS_txc_top := txc_slice
+
+# Views of a level's hardened blocks. Arguments: level, corners.
+view_block_libs = $(foreach block,$(VIEW_BLOCKS_$(1)),$(foreach corner,$(2),$(VIEWS_DIR)/$(block)/$(block)_$(corner).lib))
+view_block_lefs = $(foreach block,$(VIEW_BLOCKS_$(1)),$(VIEWS_DIR)/$(block)/$(block).lef)
+
+# Inputs of every constraints session of a level, beside the constraints.
+view_sdc_inputs = $(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1).spef $(call view_block_lefs,$(1)) \
+  $(VIEWS_ROOT)/sdc.tcl $(FLOW_ROOT)/lib/kit.tcl
+
+# Runs the constraints script on the handed-off views, in the timer that
+# sign-off uses. Arguments: level, log name, corners, variables.
+define view_sdc_run
+	@mkdir -p $(@D) $(VIEWS_WORK)/$(1)
+	VIEW_LEVEL=$(1) VIEW_MACROS="$(MACROS_$(1))" VIEW_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1).spef VIEW_CORNERS="$(3)" VIEW_BLOCK_LIBS="$(call view_block_libs,$(1),$(3))" \
+	  VIEW_BLOCK_LEFS="$(call view_block_lefs,$(1))" $(4) \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit $(VIEWS_ROOT)/sdc.tcl > $(VIEWS_WORK)/$(1)/$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/$(1)/$(2).log; exit 1; }
+	@grep '^SDC' $(VIEWS_WORK)/$(1)/$(2).log
+endef
+
+# Arguments: level, mode.
+define mode_constraints
+$(VIEWS_WORK)/$(1)/$(1).$(2).sdc.inputs: constraints/$(1).$(2).sdc $(call view_sdc_inputs,$(1)) \
+  $(call view_block_libs,$(1),$(VIEW_TIMED_CORNERS))
+$(VIEWS_DIR)/$(1)/$(1).$(2).sdc: $(VIEWS_WORK)/$(1)/$(1).$(2).sdc.inputs
+	$$(call view_sdc_run,$(1),sdc_$(2),$(VIEW_TIMED_CORNERS),VIEW_SDC_ROLE=write VIEW_SDC=constraints/$(1).$(2).sdc VIEW_SDC_OUT=$$@)
+
+$(VIEWS_WORK)/$(1)/$(2)_%.project.inputs: constraints/$(1).$(2).sdc $(call view_sdc_inputs,$(1)) \
+  $(call view_block_libs,$(1),%) content-force
+	$$(content_sums)
+$(VIEWS_WORK)/$(1)/$(2)_%.project.times: $(VIEWS_WORK)/$(1)/$(2)_%.project.inputs
+	$$(call view_sdc_run,$(1),$(2)_$$*.project,$$*,VIEW_SDC_ROLE=project VIEW_SDC=constraints/$(1).$(2).sdc VIEW_TIMES=$$@)
+
+$(VIEWS_WORK)/$(1)/$(2)_%.handoff.inputs: $(VIEWS_DIR)/$(1)/$(1).$(2).sdc $(call view_sdc_inputs,$(1)) \
+  $(call view_block_libs,$(1),%) content-force
+	$$(content_sums)
+$(VIEWS_WORK)/$(1)/$(2)_%.handoff.times: $(VIEWS_WORK)/$(1)/$(2)_%.handoff.inputs
+	$$(call view_sdc_run,$(1),$(2)_$$*.handoff,$$*,VIEW_SDC_ROLE=handoff VIEW_SDC=$(VIEWS_DIR)/$(1)/$(1).$(2).sdc VIEW_TIMES=$$@)
+
+.SECONDARY: $(foreach corner,$(VIEW_TIMED_CORNERS),$(VIEWS_WORK)/$(1)/$(2)_$(corner).project.inputs $(VIEWS_WORK)/$(1)/$(2)_$(corner).handoff.inputs)
+
+$(VIEWS_WORK)/$(1)/$(1).$(2).sdc.rpt: $(foreach corner,$(VIEW_TIMED_CORNERS),$(VIEWS_WORK)/$(1)/$(2)_$(corner).project.times \
+  $(VIEWS_WORK)/$(1)/$(2)_$(corner).handoff.times) $(VIEWS_ROOT)/sdc_compare.tcl $(VIEWS_ROOT)/verdict.tcl
+	$(TCLSH) $(VIEWS_ROOT)/sdc_compare.tcl $$@ $$(filter %.times,$$^)
+endef
+
+$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,$(level),$(mode)))))
 
 # SLICE
 # The abstract and timing views that the flow wrote for the top, from the
@@ -112,7 +168,7 @@ $(VIEWS_DIR)/txc_slice/txc_slice_%.lib: $(VIEW_SLICE_ABSTRACT)/txc_slice_%.lib
 TOP_VIEW_DB := $(VIEW_FLOW)/txc_top/finish.odb
 
 $(VIEWS_WORK)/txc_top/txc_top.lef.inputs: $(TOP_VIEW_DB) $(VIEWS_ROOT)/abstract.tcl $(VIEW_RULES) \
-  $(FLOW_ROOT)/rules/tracks.tcl $(FLOW_ROOT)/lib/floorplan.tcl
+  $(FLOW_ROOT)/rules/tracks.tcl $(FLOW_ROOT)/lib/floorplan.tcl $(FLOW_ROOT)/lib/abstract.tcl
 $(VIEWS_DIR)/txc_top/txc_top.lef: $(VIEWS_WORK)/txc_top/txc_top.lef.inputs
 	$(call view_run,txc_top,abstract,abstract,RULES_FILE=$(VIEW_RULES) VIEW_RAW_LEF=$(VIEWS_WORK)/txc_top/txc_top.raw.lef VIEW_LEF=$@)
 	@grep '^ABSTRACT' $(VIEWS_WORK)/txc_top/abstract.log
