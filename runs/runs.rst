@@ -252,3 +252,36 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0
      - 
      - ``t3_top_signoff.rst``
+   * - F1
+     - both
+     - copies of S4 and P14
+     - finish, extraction as sign-off
+     - slice +59.7, top -3.3 (extracted, new)
+     - 
+     - slice +8.2, top +13.4
+     - 
+     - 
+     - 
+     - ``f1_finish_extraction.rst``
+   * - G1
+     - txc_top
+     - d787bd0 grid on P14 wires
+     - floorplan grid only, drop 2.13% VDD, 2.07% VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``g1_top_ir_split.rst``
+   * - G2
+     - txc_top
+     - d787bd0 grid on P14 wires
+     - floorplan grid only, drop 1.32% VDD, 1.41% VSS
+     - 
+     - 
+     - 
+     - 
+     - 0 V7 cuts short
+     - 
+     - ``g1_top_ir_split.rst``

@@ -20,7 +20,12 @@ global_route -start_incremental
 # Repair took the buffer off some input ports with a long budget, and an
 # input that reaches logic straight from its pin fails sign-off (run T3:
 # ring_in_valid and ring_out_ready). Each such port gets its buffer back.
+# A port that runs straight to the slices, as test_mode does, gets a strong
+# buffer: repair sees no slew on a net held by case analysis, and from a
+# small one test_mode reached the four slice pins at 348 ps against sign-off's
+# 320 ps (run R1).
 set port_buffer BUFx2_ASAP7_75t_L
+set slice_port_buffer BUFx12f_ASAP7_75t_L
 set rebuffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -28,14 +33,19 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set bare 0
+  set to_slices 0
   foreach iterm [$net getITerms] {
-    set cell [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]]
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {$master_name eq "txc_slice"} {
+      set to_slices 1
+    }
+    set cell [get_lib_cells -quiet */$master_name]
     if {[llength $cell] == 0 || ![get_property [lindex $cell 0] is_buffer]} {
       set bare 1
     }
   }
   if {$bare && [llength [$net getITerms]] > 0} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer
+    insert_buffer -buffer_cell [expr {$to_slices ? $slice_port_buffer : $port_buffer}] -net [$net getName] -buffer_name port_buffer
     incr rebuffered
   }
 }
