@@ -76,9 +76,10 @@ the run that gave it: bench runs pass within sign-off run T3 at the top.
      - medium
      - Height on the row grid only. R0 origins on a multiple of 0.064 um, MX origin plus height
        equal to 0.032 um modulo 0.064 um. The rule script computes each copy's reserved tracks.
-     - the flow's floorplan check of track alignment for all four copies, the rule report on
-       the routed top
-     - miss: alignment passes in CI; the routed top puts no net on the slices' reserved tracks (P13)
+     - the flow's floorplan check of track alignment for all four copies, and the rule report's
+       count of the top's M6 segments over each copy off its reserved tracks
+     - pass: alignment passes in CI and in the rule report, 0 top M6 segments off the reserved
+       tracks over each copy (M1)
    * - R7
      - About 110 to 130 mW on the die, 1.4 to 1.6 W/mm2. One feed per rail every 50 um on M9
        gives about 2.7% at 1.6 W/mm2 in the kit's case, most of the 3% for the top alone,
@@ -90,8 +91,8 @@ the run that gave it: bench runs pass within sign-off run T3 at the top.
        after it moves to 0.8% in the slice and 2.2% in the top.
      - sign-off ir at both levels on the workload's activity, and the IR sum script holding
        the two drops to at most 3% and each to its share
-     - miss: slice 0.61% against 0.8% (S4), top 3.14% on VDD and 4.18% on VSS against 2.2% at
-       the assumed bumps (T3), 3.76% and 4.79% in all
+     - pass: slice 0.61% against 0.8% (S4, M1), top 1.31% on VDD and 1.41% on VSS against 2.2%
+       at the assumed bumps (M1), 2.02% in all; T3 had missed with 3.14% and 4.18%
    * - R8
      - ``scan_en`` registered at the slice port puts a scan flop on its own enable, and from the
        second shift edge the slice's scan enable follows chain data and corrupts all chains.

@@ -2,28 +2,263 @@ Integration notes
 =================
 
 Copal-TXC is delivered as one hard block, ``txc_top``, which contains four copies of the
-hardened slice. Each of the GPU's 128 texture processors places one copy. The block abuts the
-texture pipeline on its west edge, faces the L2 across the cluster on its east edge and joins
-the register ring on its south edge. Its ports, registers and timing rules are in
-*Copal-TXC interface*, and its floorplan, clocks and power grid in *Copal-TXC plan*. These notes
-list what the chip must provide and how the hand-off views are meant to be used.
+hardened slice ``txc_slice``. Each of the GPU's 128 texture processors places one block. The
+block abuts the texture pipeline on its west edge, faces the L2 across the cluster on its east
+edge and joins the register ring on its south edge. Its ports, registers and timing rules are
+in *Copal-TXC interface*, and its floorplan, clocks and power grid in *Copal-TXC plan*. These
+notes give what the chip must provide and how the hand-off views are meant to be used.
+
+Placing the block
+-----------------
+
+The chip places ``txc_top`` alone. The four slices are instances inside it (``u_slice0`` and
+``u_slice1`` north in R0, ``u_slice2`` and ``u_slice3`` south in MX, all pin edges facing the
+spine), and the top's GDS carries them merged. The chip needs the slice views only to time
+across the block flat.
+
+The outline is 296.136 x 246.780 um, with the die and the core the same rectangle. All
+coordinates below are in the block's frame, from its lower left corner. The block uses M1 to
+M7 for signals and M8 and M9 for its power grid over the whole outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 14 48
+
+   * - Edge
+     - Interfaces
+     - Layers
+     - Order
+   * - west
+     - ``req_``, ``tex_``
+     - M4, M6
+     - the texture pipeline's pin order inside the spine band, from the north
+   * - east
+     - ``l2_req_``, ``l2_fill_``
+     - M4
+     - grouped by interface, facing the L2 route across the cluster
+   * - south
+     - ``ring_``, resets, ``scan_en``, ``test_mode``, scan chains
+     - M5
+     - around the centre, under the central channel
+   * - south
+     - ``core_clk``, ``ring_clk``
+     - M7
+     - at the centre, ``core_clk`` at x = 148.304 um and ``ring_clk`` at x = 149.072 um
+   * - north
+     - none
+     -
+     -
+
+The west order is the texture pipeline's pin order, written in ``flow/txc_top/west_pins.txt``
+from the north, each bus from bit 0, so the abutting units connect without crossing. The
+floorplan places the pins from that file, and the hand-off checks the finished top against it.
+``make views`` writes the pin order of each level (``txc_slice.pins``, ``txc_top.pins``), one
+line per pin with its edge, layer and position along the edge. No port is on a divided clock.
+Each port except the clocks and the two asynchronous resets belongs to ``core_clk`` or
+``ring_clk``, as the interface tables give.
+
+The cluster's reserved M7 tracks (next section) are given in the block's frame. With the chip's
+M7 tracks on the kit's grid, at 0.016 um plus multiples of 0.064 um, a block placed R0 or MX
+needs its origin x on a multiple of 0.064 um. Flipped in x (MY or R180) it needs origin x at
+0.024 um modulo 0.064 um. The bump map below turns with the block.
+
+Routing over the block
+----------------------
+
+The block leaves one M7 track in four free of all its wiring for the graphics cluster's
+routes. These are the tracks with index 3 mod 4 counted from x = 0.016 um, at x = 0.208 um plus
+multiples of 0.256 um, 1,156 tracks across the outline. The top abstract leaves each of them
+open with the M7 spacing on both sides over the block's whole height. Nothing else
+over the block is free. M1 to M6 and the other M7 tracks carry the block's own wiring, and M8
+and M9 carry its power grid.
+
+Inside the block the top may route over the slices on the slices' reserved M6 tracks and on
+M7 off its own reserved tracks. A slice keeps one M6 track in three free of all its wiring,
+power and clock included. These are the tracks with index 2 mod 3 counted from y = 0.016 um,
+at y = 0.144 um plus multiples of 0.192 um in the slice's frame. In the top's frame they are
+the M6 tracks with index 1 mod 3 over the north slices and 2 mod 3 over the south slices. The
+current layout routes no top signal over a slice, as the rule report shows. The top's M7
+supply straps do cross the slices and drop onto the slices' M6 supply pins.
+
+The slice abstract blocks M1 to M6 everywhere except where the top is meant to use them.
+Every reserved M6 track (462 in each slice) stays open with the M6 spacing on both sides
+across the whole slice, so the top can route over the slices on those tracks and on M7, and no
+slice shape lies there. The lowest, at y = 0.144 um, lies next to the pin row and keeps its
+lower spacing only above the pins. Along the pin row at the spine edge, M6 opens only
+above each M5 pin, as wide as a V5 pad and its spacing, so the top drops onto the pins but
+can't run along the row. On M5 the pin row is open to the depth of the pins and their spacing,
+except where the slice's own M5 straps cross it.
+
+The slice abstract writes each M6 supply strap as shapes that meet end to end, each centred on
+one of the strap's V5 cuts, where the slice draws its current. A drop analysis at the top takes
+a hardened block's pin current at the middle of each pin shape. With one shape the full strap
+long, each copy's current entered on its centre line and the top's drop was dominated by the
+run along the slices' pin straps (run record *G1, G2: where the top's drop came from, and the
+grid that carries it*). The metal and the slice's own sign-off are unchanged by it.
+
+Power and bumps
+---------------
+
+The block's grid is fed from the chip's micro-bumps, and its IR figures rest on one bump map,
+which the chip must provide. The drop above the bumps is the chip's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - What the chip provides
+   * - Pads
+     - 16 um micro-bump pads, 30 a rail, in a 6 x 5 array on a 50 um square grid
+   * - VDD
+     - first pad centred at (10.568, 10.890) um, then every 50 um in x and y
+   * - VSS
+     - the VDD grid moved by half a pitch (25 um) in x and y, first pad at (35.568, 35.890) um
+   * - Placement
+     - the union of the two grids centred on the die, at (148.068, 123.390) um
+   * - Landing
+     - each pad lands on every M9 strap of its rail that lies whole under it, along the pad's
+       16 um length
+
+The M9 straps run north to south over the whole outline. They are 2.0 um wide with 1.0 um
+between them, VDD and VSS alternating every 3 um, so each rail has a strap every 6 um (VDD
+centred at x = 6 um plus multiples of 6 um, VSS at 3 um plus multiples of 6 um, 49 straps
+each). Every pad then covers two or three straps of its rail whole. The top abstract shows the
+M9 straps as the supply pins.
+
+The bump map script in the flow's power folder (``flow/power/bump_map.py``) computes the pad
+grids from the die and writes the feeds into the top's sign-off configuration
+(``signoff/txc_top.toml``), one feed per strap width along each strap that lies under a pad.
+That gives 560 feeds a rail. The CI floorplan check fails if the configuration and the grid
+differ.
+
+The static drop is split as 0.8% in each slice and 2.2% in the top, 3% in all, counted from
+the bumps, because the top's grid carries the current of all four slices and the two drops add.
+The figures below are sign-off's, from the clean-checkout run M1, with power on the
+sustained workload's activity at TT. The top counts each slice with the 56.04 mW of the slice's
+own run. The worst drop in the slice is at its upper tag RAM, and in the top at the miss table
+RAM at the east end of the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Power on the workload
+   * - ``txc_slice``
+     - 0.8%
+     - 0.613%
+     - 0.613%
+     - 56.04 mW a copy
+   * - ``txc_top``
+     - 2.2%
+     - 1.306%
+     - 1.410%
+     - 257.5 mW for the block, 33.4 mW of it in the top's own logic
+   * - in all
+     - 3%
+     - 1.919%
+     - 2.023%
+     -
+
+We add the two levels with the project's IR sum script (``make check-ir-sum``). At the
+measured drop per milliwatt, both levels stay within their shares up to 1.31 times the
+workload's power.
+
+Clocks
+------
+
+``core_clk`` runs at 943 ps and enters on M7 at the south centre. From there the top's trunk
+runs up the central channel to the spine and branches as an H-tree to the four slice clock pins
+and the top's leaves, which are balanced to the slices' insertion delay. Insertion and skew at
+the two timed corners are in the table below. The port budgets count from the mean arrival at
+the block's registers, so the chip balances its tree to ``core_clk`` as to a sink with that mean
+insertion (333 ps at SS and 200 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 15 15 24
+
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - ``core_clk`` insertion to the top's own registers and RAMs, least, mean and most
+     - 317, 333, 352 ps
+     - 185, 200, 216 ps
+     - M1 top sign-off, timing reports
+   * - ``core_clk`` insertion in the top's Liberty views, least and most clock tree path at
+       the lowest input slew
+     - 236, 328 ps
+     - 147, 208 ps
+     - M1 hand-off views
+   * - ``core_clk`` skew over every register and RAM clock pin of the block, through the
+       hierarchy
+     - 82 ps
+     - 55 ps
+     - M1 flat timing
+   * - the same, the top's own pins alone and each slice alone
+     - 34 ps, 55 ps
+     - 31 ps, 32 ps
+     - M1 flat timing
+   * - ``ring_clk`` insertion, least, mean and most
+     - 163, 165, 167 ps
+     - 97, 98, 100 ps
+     - M1 top sign-off, timing reports
+   * - ``ring_clk`` skew
+     - 4 ps
+     - 4 ps
+     - M1 flat timing
+
+The skew target is 100 ps through the hierarchy, and the flat timing check (``make
+check-flat-timing``) times the top and the four slices together from their netlists and SPEF.
+Its report gives the skew but not the insertion delays, so those come from the top's sign-off
+reports and its Liberty views as the table says. The earliest pin is a tag RAM clock pin in a
+slice and the latest a gather register of the top.
+
+``ring_clk`` runs at 10 ns (100 MHz), asynchronous to ``core_clk``. It enters beside the core
+clock and drives the ring node's 398 clock pins through a small tree of its own. All its
+crossings to the core go through synchronizers or words held by a handshake, so the chip does
+not balance it against ``core_clk``. In ``shift`` both clocks run at 10 ns on the same trees.
 
 Resets
 ------
+
+Both reset pins are asynchronous and active low. Each is synchronized inside the block, and
+each must meet its minimum length, long enough for every clock, pipeline and handshake it must
+clear. At power-up both are asserted together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pin
+     - Minimum length low
+     - Clears
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles and 4 ``ring_clk`` cycles
+     - the core domain, counters included
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles and 64 ``core_clk`` cycles
+     - the ring registers, shadows and the node's packets
 
 The L2 must share ``core_rst_n`` with this block, and when the reset asserts it must drop all
 requests of this block that it has taken and not yet answered. The block frees all its miss ids
 at reset and allocates them again afterwards, so a beat returned for a request taken before the
 reset would land in the wrong line. The block does accept, drop and count a beat whose id is not
 outstanding, but an old beat whose id has already been allocated again cannot be told apart.
+The 64 core cycles of the reset leave room for the L2 to clear its side.
 
 The L2 must also keep the fill contract of *Copal-TXC interface*, section L2 requests and fills.
 It sends two beats for each id, one of each beat number, and only after the request transfer.
 
 Quads that the block has accepted when ``core_rst_n`` asserts are not answered. The texture
 pipeline on the west edge is therefore reset with the block, or drops its record of those
-quads. Both reset pins are asynchronous and active low and must meet the minimum lengths in
-*Copal-TXC interface*, section Resets. At power-up both are asserted together.
+quads. What each reset alone does, and when the ports open again, is in *Copal-TXC interface*,
+section Resets.
 
 Register ring
 -------------
@@ -38,59 +273,38 @@ adapter that holds its packet, or a ring write sent just after a ring reset ends
 static while ``ring_rst_n`` is high. The node adds one ring cycle of latency, and a ring reset
 discards the packets inside it.
 
-Pins
-----
+Port budgets and timing views
+-----------------------------
+
+The block was closed against these port budgets, each counted from the mean clock arrival at
+the block's registers. The chip must meet the rest of each period outside the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 60
+   :widths: 30 20 50
 
-   * - Edge
-     - Interfaces
-     - Order
-   * - west
-     - ``req_``, ``tex_``
-     - the texture pipeline's pin order, around the spine
-   * - east
-     - ``l2_req_``, ``l2_fill_``
-     - grouped by interface, facing the L2 route across the cluster
-   * - south
-     - ``ring_``, clocks, resets, ``scan_en``, ``test_mode``, scan chains
-     - around the centre, with ``core_clk`` and ``ring_clk`` at the centre
-
-The west order is the texture pipeline's pin order, written in ``flow/txc_top/west_pins.txt``
-from the north, each bus from bit 0, so the abutting units connect without crossing. The
-floorplan places the pins from that file, and the hand-off checks the finished top against it.
-``make views`` writes the pin order of each level (``txc_slice.pins``, ``txc_top.pins``), one
-line per pin with its edge, layer and position along the edge. No port is on a
-divided clock. Each port except the clocks and the two asynchronous resets belongs to
-``core_clk`` or ``ring_clk``, as the interface tables give.
-
-Power and bumps
----------------
-
-The top's grid is fed from the chip's micro-bumps, and its IR budget rests on one assumption
-about them. Each rail's pads are 16 um micro-bump pads on a 50 um grid, the two rails offset by
-25 um in x and y, with a feed at every M9 strap point under a pad. The chip must place its
-bumps and their connection to the block's M9 straps to match. The block's static drop budget
-is 0.8% in each slice and 2.2% in the top, 3% in all, counted from the bumps. The drop above
-the bumps is the chip's. M8 and M9 carry power over the whole block.
-
-Routing over the block
-----------------------
-
-The block routes signals on M1 to M7 and leaves one M7 track in four (index 3 mod 4, counted
-from x = 0.016 um in the block's frame) free of all wiring for the graphics cluster's routes.
-The top abstract shows those tracks open. M8 and M9 over the block carry its power grid.
-
-Hand-off views
---------------
+   * - Ports
+     - Budget
+     - Mode
+   * - ``req_``, ``tex_``
+     - 377 ps
+     - ``func``, input and output delay on ``core_clk``
+   * - ``l2_req_``, ``l2_fill_``
+     - 519 ps
+     - ``func``, on ``core_clk``
+   * - ``ring_``, ``ring_node_id``, ring scan chain (``scan_in[36]``, ``scan_out[36]``)
+     - 5 ns
+     - ``func``, on ``ring_clk``
+   * - core scan chains (bits 0 to 35), ``scan_en``, ``test_mode``
+     - 377 ps
+     - ``func``, on ``core_clk``
+   * - every port
+     - 5 ns
+     - ``shift``, both clocks at 10 ns
 
 ``make views`` collects and builds each view from the routed databases into
 ``build/views/LEVEL/``. It never reruns the flow, and stops if a routed database no longer
-matches its inputs. The SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``)
-for the port budgets at the mean clock arrival, so the integrator needs that file or the
-arrival it computes.
+matches its inputs.
 
 .. list-table::
    :header-rows: 1
@@ -117,10 +331,126 @@ arrival it computes.
      - slice, top, one file, since the kit has one set of extraction rules for every corner
      - flat timing across the hierarchy, with each slice's SPEF read under its instance path
    * - SDC
-     - top, one file per mode (``func``, ``shift``)
-     - the clocks and port budgets that the Liberty views were built against
+     - slice, top, one file per mode (``func``, ``shift``)
+     - the clocks, derates, case analysis, port budgets and exceptions that the Liberty views
+       were built against
 
-The Liberty views are built from the same SDC as sign-off and come from routed and extracted
-databases. Figures that rest on the kit's typical-only SRAM views carry a 10% derate and are
-estimates. The chip's sign-off should time across the block flat from the netlists and SPEF,
-because the Liberty view of the top leaves out paths inside the slices.
+The handed-off SDCs are written by the timer from the project's constraints, so they hold plain
+commands only. Each port budget is referred by ``-reference_pin`` to a register clock pin near
+the mean arrival, which the project's constraints compute through the sign-off command's SDC
+procedures (``/opt/signoff/sdc.tcl``). ``make views`` writes each file with the SS and FF
+corners loaded, then reads it back alone on the handed-off netlist and SPEF and requires every
+endpoint to time as under the project's constraints, within 1 ps at each corner. The chip needs
+nothing outside the hand-off to read them. The views of run M1 were built before this change,
+and their SDCs still source those procedures, so the hand-off takes its SDCs from the next run
+of ``make views``.
+
+The Liberty views are built from the same constraints as sign-off and come from routed and
+extracted databases. The timing views of ``txc_top`` hold only the ports' arcs. The register
+ring and the core cross inside the top, and the top's own sign-off times those crossings with
+a bound of one core period (943 ps, ``set_max_delay -ignore_clock_latency``) and no hold check.
+No port arc of the views runs between ``core_clk`` and ``ring_clk``, so the views are the same
+with or without these exceptions, and the writer's warning that it leaves them out changes
+nothing at the ports. Logic outside the block that drives a ring port from ``core_clk``, or a
+core port from ``ring_clk``, needs the same pair at the chip, ``set_max_delay
+-ignore_clock_latency 943`` with ``set_false_path -hold``, from each clock to the other.
+
+The reset pins need more care. The constraints bound ``core_rst_n`` and ``ring_rst_n`` by
+``set_max_delay -ignore_clock_latency`` (943 ps and 10 ns) with no hold check. The views give
+each pin a setup arc that already subtracts the clock latency to its synchronizer, so the same
+bound at the chip reads 263 ps and 122 ps optimistic in the slow view (161 ps and 79 ps in the
+fast view). We measured these on layout P14. At the chip, bound the two pins to 680 ps and
+9,878 ps with ``-ignore_clock_latency``, and keep ``set_false_path -hold``.
+
+The views' clock-to-output arcs are written without the 5% derates and their checks with them,
+so the chip's ``set_timing_derate -cell_delay`` must reach the view instances, as a global
+derate does. The views are written with ``scan_en`` free. In functional mode, hold ``scan_en``
+at 0.
+
+Apart from the reset pins, the top's views agree with flat timing within 5 ps except at the
+ring inputs, which read up to 20.3 ps pessimistic, and the slice's views agree within 0.5 ps.
+The chip's sign-off can time across the block flat from the netlists and SPEF where it needs
+paths inside the slices, which no view of the top carries.
+
+Estimates
+---------
+
+The kit's SRAM views are typical only. The constraints therefore derate every SRAM's delays by
+10% each way, as sign-off requires, and whatever rests on these views is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - How it rests on the SRAM views
+   * - setup and hold of every path that starts or ends at one of the 30 SRAMs, at both levels
+       and flat
+     - the typical delays and checks with the 10% derate in place of SS and FF
+   * - the RAM access budget (240 ps clock to output, 55 ps setup)
+     - 218 ps and 50 ps of the typical view plus 10%
+   * - the workload's power
+     - the SRAMs' power is what their typical views state, 50.03 of the 56.04 mW of each slice,
+       and the two top RAMs likewise
+   * - the static IR drop at both levels
+     - computed from that power
+
+Open items
+----------
+
+The block is not signed off. Run M1 gave SIGNOFF PASS at ``txc_slice`` and SIGNOFF FAIL at
+``txc_top``, with two checks failed, and our own rule report fails at the top. In M1 the top's
+static drop (1.41% against 2.2%), its setup slack (+21.1 ps at SS, +21 ps flat), its hold (+10.6
+ps at FF, +8 ps flat) and its DRC (no marker in the windows checked) pass. The items below stay
+open, each with its figure. The project keeps them in ``signoff/pending`` and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Item
+     - Figure
+     - Run
+   * - Slew at the slice pins
+     - 5 pins over the 320 ps limit at SS in both modes, worst ``u_slice0/test_mode`` at
+       348.4 ps and ``u_slice1/test_mode`` at 346.9 ps (sign-off check electrical). The finish
+       stage now gives a port that runs straight to the slices a strong buffer, and a partial
+       sign-off run of the rebuilt top (``--only electrical,slack``) passes. A whole run on it
+       is still to come.
+     - M1, P16
+   * - Recorded figures
+     - the run table held the top's figures of T3, so sign-off's record check fails on setup
+       slack (+21.1 against -1.5 ps), cells (35,307 against 34,355), cell area, wire length
+       and timed endpoints until the top's row is renewed from M1
+     - M1
+   * - Clock trunk layers at the top
+     - 33 trunk misses on 25 nets (27 on 21 on P14). 29 are jogs of 0.2 to 0.5 um on M4 and
+       M5 where trunks change M6 tracks, and 4 run 1.0 to 2.1 um below M6, one of them on the
+       net into the west slices' clock pins. The router's per-net layer range is a preference
+       only.
+     - M1, P14
+   * - Top nets over the slices
+     - no top signal runs on a slice's reserved M6 tracks (0 segments on all four copies),
+       where the rule report is to show top nets present (*Design review*, case R6)
+     - M1
+   * - Liberty views of the top against flat timing
+     - 58 of 4,908 figures (slow) and 52 (fast) differ by more than 5 ps. The reset pins read
+       263.2 ps and 122.5 ps optimistic, and the ring inputs up to 20.3 ps pessimistic. The
+       slice's views agree within 0.5 ps.
+     - P14
+   * - Power-on with the ring reset first
+     - tested with both resets together and with the core reset first, not with a ring reset
+       alone while the core runs unreset, since the testbench's core-side models cannot judge
+       a core that was never reset
+     - bench
+   * - Equivalence in CI
+     - proves the placed slice with its registers free rather than paired one to one. Sign-off's
+       equiv and rtl checks pair them and pass at both levels.
+     - CI
+   * - Hand-off SDCs
+     - the SDCs of M1's views source the sign-off command's SDC procedures (above)
+     - M1
+
+Some checks cover less than their names suggest. Sign-off's DRC ran on 150 of the top's 750
+windows, and its LVS traces the GDS's metal and vias to the cells' pins, since the kit has no
+LVS deck, and does not look inside the slices.

@@ -849,28 +849,33 @@ At the top, the M6 wires of the slices' pins take their current from M7 straps, 
 track wide on the middle free track of a group between reserved tracks, VSS and VDD four tracks
 apart and the pair repeated every 2.56 um. Only minimum-width wires fit between two reserved M7
 tracks, so M7 carries current only the short way down from an M8 strap. M8 and M9 carry no
-signals. M8 pairs of 1.6 um straps, 1.1 um apart, repeat every 5.4 um and cross the slices'
-M6 pairs everywhere; M9 pairs of 1.6 um straps repeat every 10 um. With M8 pairs every 21.6 um
-the slices' current ran up to 11 um along M7 and the slice pins dropped 7.3% (sign-off run T1);
-the denser grid came with run P12. In the spine the top uses 0.288 um M6 straps, since no M6
-tracks are reserved there.
+signals, and the kit allows them 2.0 um wide at 1.0 um spacing. M9 pairs of 2.0 um straps
+repeat every 6 um, as close as the kit allows, which puts two straps of each rail under every
+bump. M8 pairs of 1.7 um straps repeat every 5.4 um and cross the slices' M6 pairs everywhere.
+With M8 pairs every 21.6 um the slices' current ran up to 11 um along M7 and the slice pins
+dropped 7.3% (sign-off run T1). In the spine the top uses 0.288 um M6 straps, since no M6 tracks
+are reserved there, and each of the top's two RAMs gets M5 pairs every 1.2 um with one pair
+astride its centre line, as in the slice. The slice's abstract writes each M6 supply strap as
+shapes centred on its V5 cuts, where the slice draws its current, because a drop analysis
+takes a block pin shape's current at its middle (``runs/g1_top_ir_split.rst``).
 
 The grid is fed from the chip's bumps. We assume 16 um micro-bump pads, each rail's pads on a
-50 um grid with the two rails offset by 25 um in x and y, and a feed at every M9 strap point
-under a pad. That gives 6 by 5 VDD pads and 5 by 4 VSS pads inside the die, with two M9 straps
-under each. The assumption is stated in *Integration notes*, and the top's sign-off
-configuration gives those feed points as the grid's sources.
+50 um grid, the VSS grid half a pitch from the VDD grid in x and y and the two together centred
+on the die. That gives 6 by 5 pads for each rail, with the first VDD pad at (10.568, 10.890) um.
+Each pad feeds every M9 strap of its rail that lies whole under it, along the pad's length. The
+assumption is stated in *Integration notes*, and ``flow/power/bump_map.py`` writes these feeds
+from the grid into the top's sign-off configuration, which the CI floorplan check holds to the
+grid.
+
 The static drop is 0.8% in the slice and 2.2% in the top, 3% in all, because the top's grid
 carries the current of all four slices and their drops add. The plan first set 1.0% and 2.0%,
 an estimate from about 110 to 130 mW on the die (1.4 to 1.6 W/mm2, with 4 mW per data bank and
 1.5 mW per other macro), to be checked against the power of the workload at the first full
 pass. That pass measured 256.4 mW (run T3), 3.5 W/mm2: each slice draws 56.0 mW, 50.0 mW of it
-in its SRAMs, and the top's own logic 32.3 mW. The slice dropped 0.61% (S4) and the top 3.14%
-on VDD and 4.18% on VSS, so 0.2% of the total moved from the slice to the top. The slice's
-0.61% is 77% of its new share. The top's drop is 1.9 times its share, and at the measured drop
-per milliwatt its grid would stay within 2.2% up to about 135 mW. The project's IR sum script
-(``make check-ir-sum``) takes the two shares from the locked limits and prints this
-comparison.
+in its SRAMs, and the top's own logic 32.3 mW. The slice dropped 0.61% (S4), 77% of its new
+share. With the grid above, the top drops 1.31% on VDD and 1.41% on VSS (run M1, 257.5 mW), 64%
+of its share, and the worst rail sums to 2.02%. The project's IR sum script
+(``make check-ir-sum``) takes the two shares from the locked limits and prints this comparison.
 
 Reserved tracks, padding and trunks
 -----------------------------------

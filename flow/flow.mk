@@ -102,6 +102,15 @@ $(FLOW_BUILD)/$(1)/place.png: $(FLOW_BUILD)/$(1)/place.png.inputs
 	  PICTURE_PNG=$$@ PICTURE_EXTRA_LEF="$(4)" \
 	  $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/lib/picture.tcl > $(FLOW_BUILD)/$(1)/picture.log 2>&1
 
+$(FLOW_BUILD)/$(1)/finish.png.inputs: $(FLOW_BUILD)/$(1)/finish.odb $(FLOW_ROOT)/lib/picture.tcl
+$(FLOW_BUILD)/$(1)/finish.png: $(FLOW_BUILD)/$(1)/finish.png.inputs
+	QT_QPA_PLATFORM=offscreen PICTURE_MACROS="$(MACROS_$(1))" PICTURE_DEF=$(FLOW_BUILD)/$(1)/finish.def \
+	  PICTURE_PNG=$$@ PICTURE_EXTRA_LEF="$(4)" \
+	  $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/lib/picture.tcl > $(FLOW_BUILD)/$(1)/finish_picture.log 2>&1
+
+.PHONY: flow-$(1)-picture
+flow-$(1)-picture: $(FLOW_BUILD)/$(1)/finish.png
+
 .PHONY: flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-route flow-$(1)-finish
 flow-$(1)-floorplan: $(FLOW_BUILD)/$(1)/floorplan.odb
 flow-$(1)-place: $(FLOW_BUILD)/$(1)/place.odb $(FLOW_BUILD)/$(1)/place.png

@@ -23,7 +23,7 @@ global_route -start_incremental
 # A port that runs straight to the slices, as test_mode does, gets a strong
 # buffer: repair sees no slew on a net held by case analysis, and from a
 # small one test_mode reached the four slice pins at 348 ps against sign-off's
-# 320 ps (run R1).
+# 320 ps (run M1).
 set port_buffer BUFx2_ASAP7_75t_L
 set slice_port_buffer BUFx12f_ASAP7_75t_L
 set rebuffered 0
