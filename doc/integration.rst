@@ -398,11 +398,10 @@ The kit's SRAM views are typical only. The constraints therefore derate every SR
 Open items
 ----------
 
-The block is not signed off. Run M1 gave SIGNOFF PASS at ``txc_slice`` and SIGNOFF FAIL at
-``txc_top``, with two checks failed, and our own rule report fails at the top. In M1 the top's
-static drop (1.41% against 2.2%), its setup slack (+21.1 ps at SS, +21 ps flat), its hold (+10.6
-ps at FF, +8 ps flat) and its DRC (no marker in the windows checked) pass. The items below stay
-open, each with its figure. The project keeps them in ``signoff/pending`` and the README.
+The block is not signed off. Run M2, ``make signoff`` from a clean checkout, gave SIGNOFF PASS
+at ``txc_slice`` and at ``txc_top``, and our own rule report fails at the top. Its figures equal
+those of run M1 quoted above, which had the same layout but for one port buffer. The items below
+stay open, each with its figure. The project keeps them in ``signoff/pending`` and the README.
 
 .. list-table::
    :header-rows: 1
@@ -411,28 +410,12 @@ open, each with its figure. The project keeps them in ``signoff/pending`` and th
    * - Item
      - Figure
      - Run
-   * - Slew at the slice pins
-     - 5 pins over the 320 ps limit at SS in both modes, worst ``u_slice0/test_mode`` at
-       348.4 ps and ``u_slice1/test_mode`` at 346.9 ps (sign-off check electrical). The finish
-       stage now gives a port that runs straight to the slices a strong buffer, and a partial
-       sign-off run of the rebuilt top (``--only electrical,slack``) passes. A whole run on it
-       is still to come.
-     - M1, P16
-   * - Recorded figures
-     - the run table held the top's figures of T3, so sign-off's record check fails on setup
-       slack (+21.1 against -1.5 ps), cells (35,307 against 34,355), cell area, wire length
-       and timed endpoints until the top's row is renewed from M1
-     - M1
    * - Clock trunk layers at the top
      - 33 trunk misses on 25 nets (27 on 21 on P14). 29 are jogs of 0.2 to 0.5 um on M4 and
        M5 where trunks change M6 tracks, and 4 run 1.0 to 2.1 um below M6, one of them on the
        net into the west slices' clock pins. The router's per-net layer range is a preference
        only.
-     - M1, P14
-   * - Top nets over the slices
-     - no top signal runs on a slice's reserved M6 tracks (0 segments on all four copies),
-       where the rule report is to show top nets present (*Design review*, case R6)
-     - M1
+     - M1, M2, P14
    * - Liberty views of the top against flat timing
      - 58 of 4,908 figures (slow) and 52 (fast) differ by more than 5 ps. The reset pins read
        263.2 ps and 122.5 ps optimistic, and the ring inputs up to 20.3 ps pessimistic. The

@@ -285,3 +285,36 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0 V7 cuts short
      - 
      - ``g1_top_ir_split.rst``
+   * - M1
+     - both
+     - 8de89bf, clean checkout
+     - make signoff: slice PASS, top FAIL (electrical, record), rule report FAIL (trunks)
+     - slice +60.2, top +21.1 (sign-off)
+     - 0
+     - slice +8.2, top +10.6 (sign-off, FF)
+     - 0
+     - 0 at both levels; LVS pass
+     - top 9,002.7 um2
+     - ``m1_make_signoff.rst``
+   * - P16
+     - txc_top
+     - 8716b74, working build
+     - finish, partial sign-off --only electrical,slack: both pass
+     - +21.5 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 
+     - ``m1_make_signoff.rst``
+   * - M2
+     - both
+     - 8716b74, clean checkout, record of d574383
+     - make signoff: SIGNOFF PASS at both levels; rule report FAIL (trunks); views and model check not finished
+     - slice +60.2, top +21.1 (sign-off)
+     - 0
+     - slice +8.2, top +10.6 (sign-off, FF)
+     - 0
+     - 0 at both levels; LVS pass
+     - top 9,002.7 um2
+     - ``m2_make_signoff.rst``
