@@ -76,7 +76,6 @@
     "plusargs": [
       "+test=directed",
       "+test=limits",
-      "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset +verilator+rand+reset+2",

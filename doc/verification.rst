@@ -4,9 +4,11 @@ Verification
 One self-checking testbench, ``txc_tb``, drives ``txc_top`` at its ports and judges every
 transfer against *Copal-TXC interface*. Sign-off runs it at both levels from the run lists in
 ``designs/txc_top.json`` and ``designs/txc_slice.json``. At ``txc_top`` it judges the whole
-design. At ``txc_slice`` the same bench and the same runs judge the slice where it stands
-(instance ``dut.u_slice0``), so its coverage and mutants count the slice. Neither level has an
-extra bench, and the 12 runs are the most that sign-off allows. The bench runs in Verilator on
+design. At ``txc_slice`` the same bench judges the slice where it stands (instance
+``dut.u_slice0``), so its coverage and mutants count the slice. Neither level has an extra
+bench, and 12 runs are the most that sign-off allows. The top runs the latency quads at the end
+of ``+test=directed``, which *Copal-TXC interface* names as the run that prints the figure, and
+the slice's list still has ``+test=latency`` as a run of its own. The bench runs in Verilator on
 the RTL (sign-off's bench check), and sign-off's gatesim check repeats every run on the
 synthesized and the final netlists, from three random start states and from all ones. The two
 runs that start at the minimum reset lengths (``+test=reset`` and ``+test=reset_misses``) also
@@ -81,11 +83,12 @@ gather's changed output stage), which gives the same counts at both levels.
      - first and second touch of lines, secondary hits on a reservation, round robin in set 5
        of slice 2, four pending ways in one set with a fifth tag, bank conflicts, beat 1 before
        beat 0 into a used way, a victim next to a held way, interleaved beats of 16 and 24
-       misses, beats for ids that are not outstanding, and the protocol models' cases
-       (*Protocol models*)
+       misses, beats for ids that are not outstanding, the protocol models' cases
+       (*Protocol models*), and last the quads of ``+test=latency``
      - lowest free id after reset, miss counts, in-order tag stall that holds no other slice,
-       TAG_STALLS, BANK_CONFLICTS, DROPPED_BEATS, held lines unchanged, all counters
-     - 23,842
+       TAG_STALLS, BANK_CONFLICTS, DROPPED_BEATS, held lines unchanged, all counters, and the
+       latency checks of ``+test=latency``. Prints ``FIGURE hit_latency_cycles`` (12)
+     - 24,574
    * - ``+test=limits``
      - miss table full at miss_limit 64, 5, 0 and 100, each deferred FIFO full, the quad-order
        FIFO full, ``tex_ready`` low for 500 cycles, 600 all-hit quads of four requests to one
@@ -95,7 +98,7 @@ gather's changed output stage), which gives the same counts at both levels.
        the one-slice stream (the reference model gives 15.71, measured 15.69), mean fill wait
        at most 3 cycles and 120 quads in at most 1,000 cycles (measured 0.27, 0.20 and 713)
      - 9,123
-   * - ``+test=latency``
+   * - ``+test=latency`` (slice only)
      - lone hits to every slice, quads over four slices, quads of four requests to one slice
        and to one line, and one missing quad
      - a lone hit and a quad over four slices take at most 9 cycles. Prints
@@ -296,7 +299,8 @@ Design review cases
      - the scan shift simulation through all 37 chains
    * - R9
      - latency of four requests to one slice
-     - ``+test=latency`` (``FIGURE hit_latency_cycles``)
+     - ``+test=directed`` at the top and ``+test=latency`` at the slice
+       (``FIGURE hit_latency_cycles``)
    * - R10
      - fill credits of a slice whose head reads every cycle
      - ``+test=limits``, busy head with fills for two slices interleaved, against fixed bounds
