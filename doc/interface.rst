@@ -635,6 +635,15 @@ Both resets together clear both domains. A packet sent in the first cycle after 
 held by ``ring_in_ready`` and is not lost. A quad offered in the first cycle after the core
 reset ends waits for ``req_ready``.
 
+At power-up each domain is undefined until its own reset has been asserted once, and the two
+resets may come in either order. Until the first core reset the core's port outputs,
+STATUS.core_ready, STATUS.config_current and the shadows may take any value, and no transfer on
+``req_``, ``tex_``, ``l2_req_`` or ``l2_fill_`` is defined, so the units around the block neither
+send nor take on them. A ring reset alone before that is allowed. The ring registers then take
+their defaults and packets are executed as after any ring reset, and the defaults reach the core
+through the reload after the first core reset. From the end of that reset the rules above hold,
+the bound of 8 ring cycles on the ports opening included.
+
 Latency and throughput
 ----------------------
 
