@@ -81,6 +81,7 @@
       "+test=reset +verilator+rand+reset+2",
       "+test=reset_transfer",
       "+test=reset_misses +verilator+rand+reset+2",
+      "+test=reset_ring_first +verilator+rand+reset+2",
       "+test=invalidate",
       "+test=registers",
       "+test=victims",

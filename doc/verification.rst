@@ -10,11 +10,11 @@ bench, and 12 runs are the most that sign-off allows. The top runs the latency q
 of ``+test=directed``, which *Copal-TXC interface* names as the run that prints the figure, and
 the slice's list still has ``+test=latency`` as a run of its own. The bench runs in Verilator on
 the RTL (sign-off's bench check), and sign-off's gatesim check repeats every run on the
-synthesized and the final netlists, from three random start states and from all ones. The two
-runs that start at the minimum reset lengths (``+test=reset`` and ``+test=reset_misses``) also
-pass ``+verilator+rand+reset+2``, so they start from a random state on the RTL as well, where
-the bench check otherwise starts every flop at 0. Together the runs take about 18 s on the RTL
-against the 40 s that sign-off allows.
+synthesized and the final netlists, from three random start states and from all ones. The
+three runs that start at the minimum reset lengths (``+test=reset``, ``+test=reset_misses`` and
+``+test=reset_ring_first``) also pass ``+verilator+rand+reset+2``, so they start from a random
+state on the RTL as well, where the bench check otherwise starts every flop at 0. Together the
+runs take about 18 s on the RTL against the 40 s that sign-off allows.
 
 Bench
 -----
@@ -41,26 +41,29 @@ from an input to an output shows between edges.
      - records every accepted quad, drives ``tex_ready``, checks each ``tex_`` transfer for
        order, data, enables and zero lanes, measures latency and counts the extra bank cycles
        that the selects need, and forgets the quads in flight from the fourth edge of a core
-       reset
+       reset. It judges nothing and holds ``tex_ready`` low until the first core reset
    * - ``txc_l2_model``
      - answers ``l2_req_`` with two beats after a programmable latency, beat gap and beat
        order, interleaved or in order, with random ready and valid. It drops every outstanding
        request when ``core_rst_n`` is low, injects beats for ids that are not outstanding (in
        ``+test=reset`` one from the first edge after each core reset, held at ``l2_fill_``
        until taken), and fails an id reused while outstanding, a line requested twice and more
-       misses than the configured limit
+       misses than the configured limit. Until the first core reset it holds ``l2_req_ready``
+       and ``l2_fill_valid`` low
    * - ``txc_ring_master``
      - sends ring packets, checks that each one returns with its ack, data or pass-through,
        and judges every STATUS and CMD read against the windows of *Copal-TXC interface*,
-       section Configuration and snapshot handshakes
+       section Configuration and snapshot handshakes. STATUS.config_current is not judged in
+       reads of the state before the first core reset
    * - ``txc_port_monitor``
      - fails a core handshake or payload output that changes between core edges and a ring
        output that changes between ring edges, a port open while its logic is in reset (from
        the fourth core edge that sees ``core_rst_n`` low through F15, and on the ring from H3
        through G4), and a valid withdrawn or a payload changed before ready. It counts whether
        the access waiting at ``req_``, ``l2_fill_`` or ``ring_in_`` is taken at the first edge
-       that opens it. The ring rules apply from the first ring reset, since a ring domain that
-       has not been reset since power-up is held to none
+       that opens it. The core rules apply from the first core reset and the ring rules from
+       the first ring reset, since a domain that has not been reset since power-up is held to
+       none. The rule on changes between edges applies from time 0
    * - ``txc_tb_pkg``
      - quad and packet types, register offsets, the texel hash, the random generator, the
        expected data of a quad and its extra bank cycles
@@ -150,6 +153,22 @@ gather's changed output stage), which gives the same counts at both levels.
        after it. After a ring reset alone they read 0 until the kept counts appear and the
        counts from then on, and after both they read 0. All counters after every reset
      - 87,384
+   * - ``+test=reset_ring_first +verilator+rand+reset+2``
+     - power-up from a random state with the ring reset alone from time 0 for exactly 8 ring
+       cycles while ``core_rst_n`` stays high and the core runs as it powered up. A CTRL read
+       waits at the closed ring port, and ID, CMD, STATUS, CTRL, a write for another node, 12
+       STATUS reads and a counter read follow on consecutive edges. The core reset alone for
+       exactly 64 core cycles starts 24 ring cycles after the ring release, after the default
+       transfer has landed, with random quads offered from its tenth cycle and a beat for an
+       id that is not outstanding held at ``l2_fill_`` from the release. Then random traffic
+       with ring operations, at miss_limit 5 and at 64
+     - before the core reset only the ring side: the waiting read taken at the first open
+       edge (G6) with the CTRL default, then ID, CMD, STATUS.invalidate_done, CTRL and the
+       write for another node. From the core reset on, the port windows, the ports open within
+       8 ring cycles of ``core_rst_n`` rising (F18), the quad and the beat taken in the first
+       open cycle, CTRL, STATUS and all counters after power-up, every transfer of the
+       traffic and all counters after each round
+     - 6,292
    * - ``+test=invalidate``
      - invalidates idle, with traffic in flight, with quads still offered, with quads queued in
        the crossbar and misses waiting for ``l2_req_ready``; a core reset during an invalidate,
@@ -215,23 +234,36 @@ and what they leave out.
        limit check holds. In ``+test=reset`` the L2 model also offers a beat for an id that is
        not outstanding from the first edge after each of the 13 core releases and holds it at
        ``l2_fill_``. It must be taken at the first edge with ``l2_fill_ready`` high and counted
-       in DROPPED_BEATS, which held in all 13
+       in DROPPED_BEATS, which held in all 13. ``+test=reset_ring_first`` does the same at
+       power-up: a CTRL read waits at ``ring_in_`` through the ring reset, and a quad at
+       ``req_`` and a beat at ``l2_fill_`` wait through the first core reset, each taken at
+       the first open edge
      - nothing
    * - The resets at their minimum length, alone and together, from a random start state
      - every reset of the bench is 64 core cycles (60.352 ns) or 8 ring cycles (80 ns) long,
        plus up to 0.87 core cycle in ``+test=reset``. Both together assert in one cycle and
-       each rises at its own minimum. ``+test=reset`` starts from power-up with both resets
-       from time 0 at exactly these lengths, and ``+test=reset_misses`` with the core reset
-       alone at 64 core cycles from time 0 while the ring domain runs as it powered up, then
-       the ring reset alone at 8 ring cycles. Both runs check CTRL, STATUS and every counter
-       after power-up and run their traffic after it. They start from a random state on the
-       RTL (``+verilator+rand+reset+2``) and, in gatesim, on both netlists from three random
-       states and from all ones. On the final netlist of run T3 both passed from gatesim's
-       three random starts and from all ones. The later resets start from the states that
-       random traffic leaves. The four-state check holds both resets together at their minimum from an
-       all-unknown start, for the control outputs only
-     - the ring reset alone first from power-up, with the core domain running as it powered
-       up, since the bench's core-side models cannot judge a core that has never been reset
+       each rises at its own minimum. Three runs start from power-up at exactly these lengths:
+       ``+test=reset`` with both resets from time 0, ``+test=reset_misses`` with the core reset
+       alone from time 0 while the ring domain runs as it powered up, then the ring reset
+       alone, and ``+test=reset_ring_first`` with the ring reset alone from time 0 while the
+       core runs as it powered up, then the core reset alone 24 ring cycles after the ring
+       release. Each checks CTRL, STATUS and every counter after power-up and runs its traffic
+       after it. They start from a random state on the RTL (``+verilator+rand+reset+2``) and,
+       in gatesim, on both netlists from three random states and from all ones. On the final
+       netlist of run T3 ``+test=reset`` and ``+test=reset_misses`` passed from gatesim's three
+       random starts and from all ones. The later resets start from the states that random
+       traffic leaves. The four-state check holds both resets together at their minimum from
+       an all-unknown start, for the control outputs only
+     - ``+test=reset_ring_first`` has not been through gatesim yet. Before its first core
+       reset it judges only the ring side, because the core's ports, STATUS.core_ready,
+       STATUS.config_current and the shadows are undefined then (*Copal-TXC interface*,
+       section Resets). It places the core reset at one spacing from the ring reset. On the
+       RTL from sign-off's seed, and from 40 seeds we tried, the random start leaves a 0 in
+       the core's reset synchronizer or pipeline, so the core clears itself in its first
+       cycles and its counters read 0 before the core reset. A core that runs with no reset
+       at all comes from the all-ones start, which gatesim gives on both netlists. On the RTL
+       with ``+verilator+rand+reset+1`` the run passed with REQUESTS reading 10 from that core
+       before its reset
    * - The resets in each cycle of a transfer between the clocks
      - ``+test=reset_transfer`` for the configuration transfer from the ring to the core: core
        reset alone in each core cycle from 0 to 114 (the transfer measured 105), ring alone and
@@ -248,13 +280,19 @@ The port monitor checks the closed windows on every reset of every run. After a 
 alone the ports opened 18 edges after ``core_rst_n`` rose in all 122 resets of
 ``+test=reset`` and ``+test=reset_transfer``, within the interface's bound of 8 ring cycles.
 The bench prints the worst reopening (86 cycles in ``+test=reset``, after both resets) but does
-not judge it.
+not judge it. ``+test=reset_ring_first`` judges the bound after its one core reset, where the
+ports opened at F18 as well.
 
 We saw each new check fail once on a hand-made copy of the RTL in the build folder, run through
 the 12 runs in Verilator. A fill router that loses the beat taken in the first cycle of
 ``l2_fill_ready`` after a reset fails ``+test=reset`` (DROPPED_BEATS reads 0, expected 1) and
 no other run. A ring node whose reset leaves the counter shadows fails ``+test=reset_misses``
-(27 shadow reads after both resets, 3 in each of the 9 ring offsets) and no other run.
+(27 shadow reads after both resets, 3 in each of the 9 ring offsets) and no other run. A ring
+node whose CTRL resets to 0x141 fails ``+test=reset_ring_first`` before the first core reset
+(the waiting read and the later CTRL read) and after it. A ring node that starts the reload 12
+ring cycles late fails ``+test=reset_ring_first`` on the bound (the ports opened 115.6 ns after
+``core_rst_n`` rose), and also ``+test=reset_transfer``, ``+test=invalidate`` and
+``+test=victims``, while ``+test=reset`` passes.
 
 Design review cases
 -------------------
@@ -369,8 +407,8 @@ Mutant survivors
 
 Sign-off's mutants check passes at both levels, so it asks for no ``mutants.keep`` entry. Such
 an entry would take a whole module out of the draw, which neither survivor warrants. With the
-current bench the top's mutants check gives the same result as in T3, and its coverage stays at
-100% of lines and branches.
+current bench, ``+test=reset_ring_first`` in the top's list, the top's mutants check gives the
+same result as in T3, and its coverage stays at 100% of lines and branches.
 
 .. list-table::
    :header-rows: 1
