@@ -62,12 +62,12 @@
     "plusargs": [
       "+test=directed",
       "+test=limits",
-      "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset +verilator+rand+reset+2",
       "+test=reset_transfer",
       "+test=reset_misses +verilator+rand+reset+2",
+      "+test=reset_ring_first +verilator+rand+reset+2",
       "+test=invalidate",
       "+test=registers",
       "+test=victims",

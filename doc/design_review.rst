@@ -107,7 +107,7 @@ the run that gave it: bench runs pass within sign-off run T3 at the top.
      - medium
      - Empty crossbar queues and the empty request buffer are bypassed, giving 9 cycles for a
        lone request and 12 for four requests to one slice, counted to the last texel.
-     - ``test=latency`` (``FIGURE hit_latency_cycles`` at most 12)
+     - ``test=directed`` (``FIGURE hit_latency_cycles`` at most 12)
      - pass: 12 cycles (T3)
    * - R10
      - With fill writes deferred until staging is full, a slice whose head reads in each cycle

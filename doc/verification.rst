@@ -6,9 +6,9 @@ transfer against *Copal-TXC interface*. Sign-off runs it at both levels from the
 ``designs/txc_top.json`` and ``designs/txc_slice.json``. At ``txc_top`` it judges the whole
 design. At ``txc_slice`` the same bench judges the slice where it stands (instance
 ``dut.u_slice0``), so its coverage and mutants count the slice. Neither level has an extra
-bench, and 12 runs are the most that sign-off allows. The top runs the latency quads at the end
-of ``+test=directed``, which *Copal-TXC interface* names as the run that prints the figure, and
-the slice's list still has ``+test=latency`` as a run of its own. The bench runs in Verilator on
+bench, and 12 runs are the most that sign-off allows, so both lists run the latency quads at
+the end of ``+test=directed``, which *Copal-TXC interface* names as the run that prints the
+figure. The two lists are the same. The bench runs in Verilator on
 the RTL (sign-off's bench check), and sign-off's gatesim check repeats every run on the
 synthesized and the final netlists, from three random start states and from all ones. The
 three runs that start at the minimum reset lengths (``+test=reset``, ``+test=reset_misses`` and
@@ -87,10 +87,12 @@ gather's changed output stage), which gives the same counts at both levels.
        of slice 2, four pending ways in one set with a fifth tag, bank conflicts, beat 1 before
        beat 0 into a used way, a victim next to a held way, interleaved beats of 16 and 24
        misses, beats for ids that are not outstanding, the protocol models' cases
-       (*Protocol models*), and last the quads of ``+test=latency``
+       (*Protocol models*), and last lone hits to every slice, quads over four slices, quads of
+       four requests to one slice and to one line, and one missing quad
      - lowest free id after reset, miss counts, in-order tag stall that holds no other slice,
-       TAG_STALLS, BANK_CONFLICTS, DROPPED_BEATS, held lines unchanged, all counters, and the
-       latency checks of ``+test=latency``. Prints ``FIGURE hit_latency_cycles`` (12)
+       TAG_STALLS, BANK_CONFLICTS, DROPPED_BEATS, held lines unchanged, all counters, and a lone
+       hit and a quad over four slices in at most 9 cycles. Prints ``FIGURE hit_latency_cycles``
+       (12), which the top's goal holds at 12 at most
      - 24,574
    * - ``+test=limits``
      - miss table full at miss_limit 64, 5, 0 and 100, each deferred FIFO full, the quad-order
@@ -101,12 +103,6 @@ gather's changed output stage), which gives the same counts at both levels.
        the one-slice stream (the reference model gives 15.71, measured 15.69), mean fill wait
        at most 3 cycles and 120 quads in at most 1,000 cycles (measured 0.27, 0.20 and 713)
      - 9,123
-   * - ``+test=latency`` (slice only)
-     - lone hits to every slice, quads over four slices, quads of four requests to one slice
-       and to one line, and one missing quad
-     - a lone hit and a quad over four slices take at most 9 cycles. Prints
-       ``FIGURE hit_latency_cycles`` (12), which the top's goal holds at 12 at most
-     - 912
    * - ``+test=random +seed=1``
      - 6,000 random quads on a small pool of lines that moves over the sets, same-line
        requests, footprints, partial enables and empty quads; L2 beats in request order, beat 0
@@ -337,8 +333,7 @@ Design review cases
      - the scan shift simulation through all 37 chains
    * - R9
      - latency of four requests to one slice
-     - ``+test=directed`` at the top and ``+test=latency`` at the slice
-       (``FIGURE hit_latency_cycles``)
+     - ``+test=directed`` (``FIGURE hit_latency_cycles``)
    * - R10
      - fill credits of a slice whose head reads every cycle
      - ``+test=limits``, busy head with fills for two slices interleaved, against fixed bounds
