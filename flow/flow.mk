@@ -80,12 +80,13 @@ $(FLOW_BUILD)/$(1)/cts.inputs: $(FLOW_BUILD)/$(1)/place.odb $(FLOW_ROOT)/$(1)/cl
 $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.inputs
 	$$(call run_stage,$(1),clock,cts)
 
-$(FLOW_BUILD)/$(1)/route.inputs: $(FLOW_BUILD)/$(1)/cts.odb $(FLOW_ROOT)/$(1)/route.tcl $(FLOW_ROOT)/steps/route.tcl $(PRE_GLOBAL_ROUTE_TCL)
+$(FLOW_BUILD)/$(1)/route.inputs: $(FLOW_BUILD)/$(1)/cts.odb $(FLOW_ROOT)/$(1)/route.tcl $(FLOW_ROOT)/steps/route.tcl $(PRE_GLOBAL_ROUTE_TCL) \
+  $(FLOW_ROOT)/steps/trunk_jogs.tcl $(FLOW_ROOT)/rules/report.tcl
 $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.inputs
 	$$(call run_stage,$(1),route,route)
 
 $(FLOW_BUILD)/$(1)/finish.inputs: $(FLOW_BUILD)/$(1)/route.odb $(FLOW_ROOT)/$(1)/eco.tcl $(FLOW_ROOT)/steps/finish.tcl \
-  $(FLOW_ROOT)/steps/parasitics.tcl
+  $(FLOW_ROOT)/steps/parasitics.tcl $(FLOW_ROOT)/steps/trunk_jogs.tcl $(FLOW_ROOT)/rules/report.tcl
 $(FLOW_BUILD)/$(1)/finish.odb: $(FLOW_BUILD)/$(1)/finish.inputs
 	$$(call run_stage,$(1),eco,finish)
 

@@ -3,7 +3,8 @@
 # function, and through clock gates, whose clock pin is a clock but not a
 # register's. A clock net that drives any of them is a trunk net, above the
 # leaf level. One that drives only register or macro clock pins is a leaf
-# net.
+# net. A hardened partition's clock pin is the root of its own tree, so a
+# net into one lies above the leaves of the level that places it.
 proc clock_passes_through {iterm} {
   set master [[$iterm getInst] getMaster]
   if {[$master isBlock]} {
@@ -67,11 +68,22 @@ proc clock_net_levels {} {
   return $levels
 }
 
-proc clock_trunk_nets {} {
+proc drives_partition {net partitions} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] in $partitions && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_trunk_nets {{partitions {}}} {
+  set block [ord::get_db_block]
   set trunks {}
   dict for {name level} [clock_net_levels] {
-    if {$level eq "trunk"} {
-      lappend trunks [[ord::get_db_block] findNet $name]
+    set net [$block findNet $name]
+    if {$level eq "trunk" || [drives_partition $net $partitions]} {
+      lappend trunks $net
     }
   }
   return $trunks

@@ -128,20 +128,17 @@ proc padding_misses {} {
 }
 
 # CLOCK LEVELS
-# The flow's levels take a net that drives only macro clock pins for a leaf.
-# A partition's clock pin is the root of its own tree, so a net that drives
-# one lies above this level's leaves and is a trunk here.
+# clock_net_levels takes a net that drives only macro clock pins for a leaf.
+# A net into a partition's clock pin is a trunk, as in clock_trunk_nets, and
+# is counted apart.
 proc rules_clock_levels {partitions} {
   set levels [clock_net_levels]
   dict for {name level} $levels {
     if {$level eq "trunk"} {
       continue
     }
-    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] in $partitions && [[$iterm getMTerm] getIoType] eq "INPUT"} {
-        dict set levels $name partition
-        break
-      }
+    if {[drives_partition [[ord::get_db_block] findNet $name] $partitions]} {
+      dict set levels $name partition
     }
   }
   return $levels
@@ -177,7 +174,7 @@ proc net_pin_boxes {net} {
 # one connected piece with pins of the net and reaches, in width plus
 # height, at most one stub for each pin it joins, as a via stack into a pin
 # does. Any other piece, a jog between two trunk-layer wires included, is a
-# miss.
+# miss, returned with its boxes.
 proc trunk_pieces_below {net allowed stub} {
   set nodes {}
   set iterator [odb::dbWireShapeItr]
@@ -256,7 +253,7 @@ proc trunk_pieces_below {net allowed stub} {
     if {[llength $touched] > 0 && $reach <= $stub * [llength $touched]} {
       incr access
     } else {
-      lappend misses [list [lsort $layers] $reach [llength $touched] $x_low $y_low]
+      lappend misses [list [lsort $layers] $reach [llength $touched] $x_low $y_low $piece]
     }
   }
   return [list $access $misses]

@@ -77,6 +77,7 @@ switch $rules_mode {
       lassign [kit_track_pattern $layer] offset pitch
       puts $out [list set rules_reserved($block) [list $layer $offset $pitch $reserved_modulo($block) $reserved_index($block)]]
       puts $out [list set rules_trunk_layers($block) $trunk_layers($block)]
+      puts $out [list set rules_partitions($block) $partitions($block)]
     }
     close $out
     puts "RULES padded masters: [llength $padded]"
@@ -99,7 +100,7 @@ switch $rules_mode {
     # Cell functions tell clock buffers and gates from registers.
     kit_read_libraries SS {}
     read_db $::env(RULES_DB)
-    rules_report $::env(RULES_BLOCK) $partitions($::env(RULES_BLOCK)) $::env(RULES_REPORT)
+    rules_report $::env(RULES_BLOCK) $rules_partitions($::env(RULES_BLOCK)) $::env(RULES_REPORT)
   }
   default {
     error "unknown RULES_MODE $rules_mode"

@@ -22,8 +22,37 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
-# DETAILED ROUTE
 lassign [split $signal_layers -] bottom top
+
+# TRUNKS FIRST
+# Where a level asks for it, the trunk nets are routed in detail on their
+# own, with every other signal net hidden from the router, and their jogs
+# below the trunk layers are routed out before the signal nets come in.
+# Routed with the rest, the top's trunks jogged on M4 and M5 at 33 places
+# (run M2) where the signal nets had taken the M6 tracks beside their pins.
+if {[info exists trunks_first] && $trunks_first} {
+  set trunk_names [dict create]
+  foreach net [clock_trunk_nets $rules_partitions($block_name)] {
+    dict set trunk_names [$net getName] 1
+  }
+  set hidden {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} {
+      continue
+    }
+    $net setSpecial
+    lappend hidden $net
+  }
+  puts "ROUTE [dict size $trunk_names] trunk nets first, [llength $hidden] nets hidden"
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc [file join $build_dir trunks.drc.rpt]
+  source [file join $flow_dir steps trunk_jogs.tcl]
+  foreach net $hidden {
+    $net clearSpecial
+  }
+}
+
+# DETAILED ROUTE
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc [file join $build_dir route.drc.rpt]
 

@@ -58,4 +58,6 @@ lassign [split $signal_layers -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc [file join $build_dir eco.drc.rpt]
 
+source [file join $flow_dir steps trunk_jogs.tcl]
+
 source [file join $flow_dir steps finish.tcl]
