@@ -49,12 +49,15 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # RESETS
 # The core reset pin only clears the core three-flop synchronizer, which releases on core_clk.
-# One core period of the functional clock keeps the release within a cycle at every stage.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 943
+# One core period of the functional clock from the clock edge at the synchronizer keeps the release within a cycle at every
+# stage. The bound counts the clock's latency to the synchronizer, as the block's timing views
+# carry it, so that the chip reads the same bound through them.
+set_max_delay -from [get_ports core_rst_n] 943
 set_false_path -hold -from [get_ports core_rst_n]
 # The ring reset pin only clears the ring three-flop synchronizer, which releases on ring_clk.
-# One ring period keeps the release within a cycle at every stage.
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
+# One ring period from the clock edge at the synchronizer keeps the release within a cycle at
+# every stage, counted as for the core reset.
+set_max_delay -from [get_ports ring_rst_n] 10000
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # CROSSINGS

@@ -355,12 +355,11 @@ nothing at the ports. Logic outside the block that drives a ring port from ``cor
 core port from ``ring_clk``, needs the same pair at the chip, ``set_max_delay
 -ignore_clock_latency 943`` with ``set_false_path -hold``, from each clock to the other.
 
-The reset pins need more care. The constraints bound ``core_rst_n`` and ``ring_rst_n`` by
-``set_max_delay -ignore_clock_latency`` (943 ps and 10 ns) with no hold check. The views give
-each pin a setup arc that already subtracts the clock latency to its synchronizer, so the same
-bound at the chip reads 263 ps and 122 ps optimistic in the slow view (161 ps and 79 ps in the
-fast view). We measured these on layout P14. At the chip, bound the two pins to 680 ps and
-9,878 ps with ``-ignore_clock_latency``, and keep ``set_false_path -hold``.
+The constraints bound ``core_rst_n`` and ``ring_rst_n`` by ``set_max_delay`` (943 ps and
+10 ns) with no hold check, counted to the clock edge at each synchronizer, latency included.
+The views give each pin a recovery arc to its clock that carries the same bound, so the chip
+sets the same pair on the pins. The bound first ignored the clock latency, which no timing view
+can carry, and the views then read the pins 263 ps and 122 ps optimistic at SS (layout P14).
 
 The views' clock-to-output arcs are written without the 5% derates and their checks with them,
 so the chip's ``set_timing_derate -cell_delay`` must reach the view instances, as a global
