@@ -64,7 +64,8 @@ $(RULES_FILE): $(RULES_FILE:.tcl=.inputs)
 
 # STAGES
 # Each stage depends on a list of its inputs' checksums, which changes only
-# when their content does (see the Makefile).
+# when their content does (see the Makefile). Every stage reads the
+# constraints again.
 # Arguments: block, extra inputs of the floorplan.
 define block_stages
 $(FLOW_BUILD)/$(1)/floorplan.inputs: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_LIB) $(2) \
@@ -72,20 +73,20 @@ $(FLOW_BUILD)/$(1)/floorplan.inputs: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_LIB) $(2
 $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.inputs
 	$$(call run_stage,$(1),floorplan,floorplan)
 
-$(FLOW_BUILD)/$(1)/place.inputs: $(FLOW_BUILD)/$(1)/floorplan.odb $(FLOW_ROOT)/$(1)/place.tcl $(FLOW_ROOT)/scan/stitch.tcl
+$(FLOW_BUILD)/$(1)/place.inputs: $(FLOW_BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(FLOW_ROOT)/$(1)/place.tcl $(FLOW_ROOT)/scan/stitch.tcl
 $(FLOW_BUILD)/$(1)/place.odb: $(FLOW_BUILD)/$(1)/place.inputs
 	$$(call run_stage,$(1),place,place)
 
-$(FLOW_BUILD)/$(1)/cts.inputs: $(FLOW_BUILD)/$(1)/place.odb $(FLOW_ROOT)/$(1)/clock.tcl
+$(FLOW_BUILD)/$(1)/cts.inputs: $(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(FLOW_ROOT)/$(1)/clock.tcl
 $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.inputs
 	$$(call run_stage,$(1),clock,cts)
 
-$(FLOW_BUILD)/$(1)/route.inputs: $(FLOW_BUILD)/$(1)/cts.odb $(FLOW_ROOT)/$(1)/route.tcl $(FLOW_ROOT)/steps/route.tcl $(PRE_GLOBAL_ROUTE_TCL) \
+$(FLOW_BUILD)/$(1)/route.inputs: $(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(FLOW_ROOT)/$(1)/route.tcl $(FLOW_ROOT)/steps/route.tcl $(PRE_GLOBAL_ROUTE_TCL) \
   $(FLOW_ROOT)/steps/trunk_jogs.tcl $(FLOW_ROOT)/rules/report.tcl
 $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.inputs
 	$$(call run_stage,$(1),route,route)
 
-$(FLOW_BUILD)/$(1)/finish.inputs: $(FLOW_BUILD)/$(1)/route.odb $(FLOW_ROOT)/$(1)/eco.tcl $(FLOW_ROOT)/steps/finish.tcl \
+$(FLOW_BUILD)/$(1)/finish.inputs: $(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(FLOW_ROOT)/$(1)/eco.tcl $(FLOW_ROOT)/steps/finish.tcl \
   $(FLOW_ROOT)/steps/parasitics.tcl $(FLOW_ROOT)/steps/trunk_jogs.tcl $(FLOW_ROOT)/rules/report.tcl
 $(FLOW_BUILD)/$(1)/finish.odb: $(FLOW_BUILD)/$(1)/finish.inputs
 	$$(call run_stage,$(1),eco,finish)
