@@ -50,10 +50,22 @@ if {[info exists trunks_first] && $trunks_first} {
   foreach net $hidden {
     $net clearSpecial
   }
+  # The trunks are hidden in turn, so that the signal nets route around
+  # their wires. The router moves sound wires to make way, and it moved
+  # three trunks back onto M4 and M5 in the first try of this.
+  set trunk_nets [clock_trunk_nets $rules_partitions($block_name)]
+  foreach net $trunk_nets {
+    $net setSpecial
+  }
 }
 
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc [file join $build_dir route.drc.rpt]
+if {[info exists trunks_first] && $trunks_first} {
+  foreach net $trunk_nets {
+    $net clearSpecial
+  }
+}
 
 stage_save route

@@ -51,12 +51,36 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO buffered $rebuffered input ports"
 
+# The clock tree's cells stay where they are, so that the trunks' wires
+# still reach their pins.
+set clock_cells {}
+dict for {name level} [clock_net_levels] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend clock_cells $inst
+    }
+  }
+}
 repair_timing -setup -hold -setup_margin 10 -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 lassign [split $signal_layers -] bottom top
+# The trunks keep their wires, hidden from the router, and the ECO's nets
+# route around them.
+set trunk_nets [clock_trunk_nets $rules_partitions($block_name)]
+foreach net $trunk_nets {
+  $net setSpecial
+}
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc [file join $build_dir eco.drc.rpt]
+foreach net $trunk_nets {
+  $net clearSpecial
+}
 
 source [file join $flow_dir steps trunk_jogs.tcl]
 
