@@ -318,3 +318,26 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0 at both levels; LVS pass
      - top 9,002.7 um2
      - ``m2_make_signoff.rst``
+   * - M3
+     - both
+     - 87614fa, clean checkout, new machine
+     - make signoff: SIGNOFF PASS at both levels, views PASS; rule report FAIL (trunks), model
+       check FAIL (reset pins, ring inputs)
+     - slice +60.2, top +21.1 (sign-off)
+     - 0
+     - slice +8.2, top +10.6 (sign-off, FF)
+     - 0
+     - 0 at both levels; LVS pass
+     - top 9,002.9 um2
+     - ``m3_make_signoff.rst``
+   * - P17
+     - txc_top
+     - 76295b8, working build on M3's slice
+     - finish; rule report PASS (0 trunk misses), sign-off slack and electrical PASS
+     - +21.2 (flow, core_clk)
+     - 0
+     - +10.3 (flow)
+     - 0
+     - 0
+     - 
+     - ``p17_top_trunks.rst``
