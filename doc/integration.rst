@@ -134,7 +134,7 @@ differ.
 
 The static drop is split as 0.8% in each slice and 2.2% in the top, 3% in all, counted from
 the bumps, because the top's grid carries the current of all four slices and the two drops add.
-The figures below are sign-off's, from the clean-checkout run M1, with power on the
+The figures below are sign-off's, from the clean-checkout run M4, with power on the
 sustained workload's activity at TT. The top counts each slice with the 56.04 mW of the slice's
 own run. The worst drop in the slice is at its upper tag RAM, and in the top at the miss table
 RAM at the east end of the spine.
@@ -155,12 +155,12 @@ RAM at the east end of the spine.
      - 56.04 mW a copy
    * - ``txc_top``
      - 2.2%
-     - 1.306%
+     - 1.307%
      - 1.410%
      - 257.5 mW for the block, 33.4 mW of it in the top's own logic
    * - in all
      - 3%
-     - 1.919%
+     - 1.920%
      - 2.023%
      -
 
@@ -176,7 +176,7 @@ runs up the central channel to the spine and branches as an H-tree to the four s
 and the top's leaves, which are balanced to the slices' insertion delay. Insertion and skew at
 the two timed corners are in the table below. The port budgets count from the mean arrival at
 the block's registers, so the chip balances its tree to ``core_clk`` as to a sink with that mean
-insertion (333 ps at SS and 200 ps at FF).
+insertion (349 ps at SS and 210 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -187,31 +187,31 @@ insertion (333 ps at SS and 200 ps at FF).
      - FF
      - Source
    * - ``core_clk`` insertion to the top's own registers and RAMs, least, mean and most
-     - 317, 333, 352 ps
-     - 185, 200, 216 ps
-     - M1 top sign-off, timing reports
+     - 326, 349, 375 ps
+     - 186, 210, 232 ps
+     - M4 top sign-off, timing reports
    * - ``core_clk`` insertion in the top's Liberty views, least and most clock tree path at
        the lowest input slew
-     - 236, 328 ps
-     - 147, 208 ps
-     - M1 hand-off views
+     - 242, 353 ps
+     - 150, 225 ps
+     - M4 hand-off views
    * - ``core_clk`` skew over every register and RAM clock pin of the block, through the
        hierarchy
-     - 82 ps
-     - 55 ps
-     - M1 flat timing
+     - 101 ps, 1 ps over the target (open)
+     - 69 ps
+     - M4 flat timing
    * - the same, the top's own pins alone and each slice alone
-     - 34 ps, 55 ps
-     - 31 ps, 32 ps
-     - M1 flat timing
+     - 49 ps, 55 ps
+     - 46 ps, 32 ps
+     - M4 flat timing
    * - ``ring_clk`` insertion, least, mean and most
-     - 163, 165, 167 ps
-     - 97, 98, 100 ps
-     - M1 top sign-off, timing reports
+     - 171, 173, 175 ps
+     - 101, 103, 106 ps
+     - M4 top sign-off, timing reports
    * - ``ring_clk`` skew
-     - 4 ps
-     - 4 ps
-     - M1 flat timing
+     - 5 ps
+     - 5 ps
+     - M4 flat timing
 
 The skew target is 100 ps through the hierarchy, and the flat timing check (``make
 check-flat-timing``) times the top and the four slices together from their netlists and SPEF.
@@ -341,9 +341,8 @@ the mean arrival, which the project's constraints compute through the sign-off c
 procedures (``/opt/signoff/sdc.tcl``). ``make views`` writes each file with the SS and FF
 corners loaded, then reads it back alone on the handed-off netlist and SPEF and requires every
 endpoint to time as under the project's constraints, within 1 ps at each corner. The chip needs
-nothing outside the hand-off to read them. The views of run M1 were built before this change,
-and their SDCs still source those procedures, so the hand-off takes its SDCs from the next run
-of ``make views``.
+nothing outside the hand-off to read them. In run M4 every written SDC timed both levels in
+both modes as the project's constraints do, within 0.7 ps, with no endpoint apart or untimed.
 
 The Liberty views are built from the same constraints as sign-off and come from routed and
 extracted databases. The timing views of ``txc_top`` hold only the ports' arcs. The register
@@ -366,8 +365,9 @@ so the chip's ``set_timing_derate -cell_delay`` must reach the view instances, a
 derate does. The views are written with ``scan_en`` free. In functional mode, hold ``scan_en``
 at 0.
 
-Apart from the reset pins, the top's views agree with flat timing within 5 ps except at the
-ring inputs, which read up to 20.3 ps pessimistic, and the slice's views agree within 0.5 ps.
+The top's views agree with flat timing within 5 ps, the reset pins included, except at 12 ring
+inputs whose holds read up to 15.0 ps pessimistic and at ``l2_req_ready``, 5.9 ps pessimistic
+(open items below), and the slice's views agree within 0.5 ps.
 The chip's sign-off can time across the block flat from the netlists and SPEF where it needs
 paths inside the slices, which no view of the top carries.
 
@@ -397,10 +397,11 @@ The kit's SRAM views are typical only. The constraints therefore derate every SR
 Open items
 ----------
 
-The block is not signed off. Run M2, ``make signoff`` from a clean checkout, gave SIGNOFF PASS
-at ``txc_slice`` and at ``txc_top``, and our own rule report fails at the top. Its figures equal
-those of run M1 quoted above, which had the same layout but for one port buffer. The items below
-stay open, each with its figure. The project keeps them in ``signoff/pending`` and the README.
+The block is not signed off. Run M4, ``make signoff`` from a clean checkout, gave SIGNOFF PASS
+at ``txc_slice`` and at ``txc_top`` and a clean rule report at both levels, but the core skew
+through the hierarchy misses its target by 1 ps at SS and the top's views miss the 5 ps
+agreement with flat timing at 12 ring inputs. The items below stay open, each with its figure.
+The project keeps them in ``signoff/pending`` and the README.
 
 .. list-table::
    :header-rows: 1
@@ -409,29 +410,22 @@ stay open, each with its figure. The project keeps them in ``signoff/pending`` a
    * - Item
      - Figure
      - Run
-   * - Clock trunk layers at the top
-     - 33 trunk misses on 25 nets (27 on 21 on P14). 29 are jogs of 0.2 to 0.5 um on M4 and
-       M5 where trunks change M6 tracks, and 4 run 1.0 to 2.1 um below M6, one of them on the
-       net into the west slices' clock pins. The router's per-net layer range is a preference
-       only.
-     - M1, M2, P14
+   * - Core skew through the hierarchy
+     - 101 ps at SS against 100 ps (69 ps at FF). The top's own registers spread over 49 ps
+       and sit 16 ps later than in M3 since the trunks are routed first on M6 and M7; the
+       slices are unchanged. The tree is not balanced again after routing.
+     - M4
    * - Liberty views of the top against flat timing
-     - 58 of 4,908 figures (slow) and 52 (fast) differ by more than 5 ps. The reset pins read
-       263.2 ps and 122.5 ps optimistic, and the ring inputs up to 20.3 ps pessimistic. The
-       slice's views agree within 0.5 ps.
-     - P14
-   * - Power-on with the ring reset first
-     - tested with both resets together and with the core reset first, not with a ring reset
-       alone while the core runs unreset, since the testbench's core-side models cannot judge
-       a core that was never reset
-     - bench
+     - the holds of 12 ring inputs read 13.5 to 15.0 ps pessimistic at SS and 7.0 to 7.9 ps at
+       FF, and the setup of ``l2_req_ready`` 5.9 ps pessimistic at SS. Each ring path ends at
+       the AO32x1 multiplexer before a ring spare register, whose early arc the view writer's
+       timer puts at 24 to 27 ps against sign-off's 42 ps. Every other figure agrees within
+       5 ps, the reset pins included, and the slice's views within 0.5 ps.
+     - M4
    * - Equivalence in CI
      - proves the placed slice with its registers free rather than paired one to one. Sign-off's
        equiv and rtl checks pair them and pass at both levels.
      - CI
-   * - Hand-off SDCs
-     - the SDCs of M1's views source the sign-off command's SDC procedures (above)
-     - M1
 
 Some checks cover less than their names suggest. Sign-off's DRC ran on 150 of the top's 750
 windows, and its LVS traces the GDS's metal and vias to the cells' pins, since the kit has no

@@ -788,8 +788,9 @@ delay of the slices, which comes from their timing views. Trunk nets get double 
 spacing and use only free tracks. The flow builds the trunk by hand, a root buffer at the spine
 centre and branch buffers at the slice clock-pin columns, and leaves the tree builder below it,
 which balances the gated branches; given every gated net as a tree of its own, it left gated
-branches up to 190 ps late (run P7). The first routed top has 71 ps of skew against its 40 ps
-budget.
+branches up to 190 ps late (run P7). The first routed top had 71 ps of skew against its 40 ps
+budget. With the tree builder's skew bound of 30 ps the top's registers spread over 34 ps, and
+the skew through the hierarchy is 82 ps at SS and 55 ps at FF (run M3).
 
 Inside the slice the clock enters at the centre of the pin edge, runs north on M5 to the slice
 centre and branches on M6 and M5 to four quadrant taps that feed the leaf clusters and the RAM
@@ -894,7 +895,10 @@ Reserved tracks, padding and trunks
   cells, padding takes about 300 um2 of a slice, 2.4 points of density (estimate). The padding
   is applied before each legalization.
 - Clock nets above the leaf level run on M5 and M6 in the slices and on M6 and M7 at the top.
-  Leaf nets use the signal layers.
+  Leaf nets use the signal layers. A net into a slice's clock pin is above the top's leaf
+  level. The router takes a layer range as a preference, so the top routes its trunks in detail
+  before any signal net, routes out each jog below M6, and keeps the trunks' wires out of the
+  router's reach while the signal nets and the ECO's nets route around them (run P17).
 
 The rule script derives the padded masters, the reserved tracks and the trunk layers from the
 installed kit at build time. Its report on the final routed databases must show zero signal

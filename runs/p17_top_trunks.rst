@@ -36,24 +36,42 @@ the ECO's detailed route                                                     21,
 trunks alone first, every other signal net hidden            3
 trunks alone first, then their jogs blocked and routed again 0 (route and    4, 1, 1, 1, 1, 0
                                                              finish)         rounds
+the same on the next build, with ``set_dont_touch`` on the   3 after route,  rounds after the
+trunks while the signal nets route                           6 after finish  ECO: 3 to 8
+the same, with the trunks hidden while the signal nets and   0 after route,
+the ECO's nets route                                         0 after finish
 ============================================================ =============== ==================
 
-The fix is the last row. The route stage of the top routes the 300 trunk nets in detail on
+The fix builds on the last row. The route stage of the top routes the trunk nets in detail on
 their own first, with every other signal net marked special so that the router leaves it, and
 then routes out any jog below M6 by blocking it where it lies and routing its net again
-(``flow/steps/trunk_jogs.tcl``). The other nets then route around the trunks. The finish stage
-runs the same jog rounds after its timing ECO. The flow's clock net list now counts a net into a
-hardened partition's clock pin as a trunk, as the rule report does, so those two nets are held
-to M6 and M7 too. The slice keeps its route as it was; its report was already clean.
+(``flow/steps/trunk_jogs.tcl``). The flow's clock net list now counts a net into a hardened
+partition's clock pin as a trunk, as the rule report does, so those two nets are held to M6 and
+M7 too. The slice keeps its route as it was; its report was already clean.
 
-Result on the working build (the top flow of this change on M3's slice)::
+On the next working build, whose synthesis had changed with the reset constraints, that was
+not enough: the trunks left the trunk-only pass with 0 jogs, but the detailed route of the
+signal nets moved three of them back onto M4 and M5 to make way, and the jog rounds after the
+ECO then wandered between 3 and 8 jogs on the large nets behind the gather's clock gates and
+left 6. ``set_dont_touch`` on the trunk nets changed nothing in the router. What held was
+hiding the trunks in turn: they are marked special while the signal nets route, and again
+while the ECO's nets route, so their wires stand as obstacles that the router cannot move. The
+clock tree's cells are held in place through the ECO's repair so that the wires still meet
+their pins.
 
-    ROUTE 300 trunk nets first, 62739 nets hidden
-    TRUNK round 1: 4 jogs below M6 ... TRUNK round 6: 0 jogs below M6
-    RULES txc_top trunk misses 0 on 0 of 300 trunk nets (2 into partition clock pins),
-      1165 pin accesses below M6, 38934 leaf segments below M6 on 587 leaf nets
+Result on the working build of commit bf5e3df::
+
+    ROUTE 246 trunk nets first, 53675 nets hidden
+    TRUNK round 1: 1 jogs below M6 ... TRUNK round 8: 0 jogs below M6
+    route stage: 0 router violations
+    finish stage: TRUNK round 1: 0 jogs below M6
+    RULES txc_top trunk misses 0 on 0 of 246 trunk nets (2 into partition clock pins),
+      1057 pin accesses below M6
     RULES txc_top PASS
 
-The flow's finish timing stayed where it was: +21.2 ps at the worst core register (M3: about
-+21 ps) and +10.3 ps hold. Sign-off figures for this layout come from the next ``make
-signoff``.
+Sign-off on that database (``--only design,size,slack,routing`` and ``placement,constrained``,
+which also renewed the record): slack, routing, placement and constrained pass, setup +43.9 ps
+at SS and hold +10.3 ps at FF against +21.1 ps and +10.6 ps in M3. The flow's own finish report
+shows -13.0 ps on ``scan_en`` into the ring node's shadow registers under the functional
+crossing bound, a path that exists only because the flow frees ``scan_en`` for hold repair;
+sign-off holds it at 0 in ``func`` and times the crossing from registers in ``shift``.

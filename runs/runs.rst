@@ -341,3 +341,15 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0
      - 
      - ``p17_top_trunks.rst``
+   * - M4
+     - both
+     - b00aba8, clean checkout
+     - make signoff: SIGNOFF PASS at both levels, rule report PASS at both; flat timing FAIL
+       (skew 101 ps at SS)
+     - slice +60.2, top +43.9 (sign-off)
+     - 0
+     - slice +8.2, top +10.3 (sign-off, FF)
+     - 0
+     - 0 at both levels; LVS pass
+     - top 8,996.2 um2
+     - ``m4_make_signoff.rst``
