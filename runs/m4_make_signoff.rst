@@ -71,3 +71,11 @@ Summary of the run, ``build/signoff/summary.txt``::
     FAIL model-compare
 
 It finished at 03:17, 91 minutes after it started.
+
+``signoff run --release`` on M4's databases, one level at a time after the run's own sign-off::
+
+    SIGNOFF PASS txc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The release bars pass at both levels. They do not read our own scripts, so the skew and the
+model check still keep release 1.0 from being cut.
