@@ -304,7 +304,10 @@ if {[catch {
     set count [expr {[dict exists $by_level $level] ? [dict size [dict get $by_level $level]] : 0}]
     judge core_clock_pins_$level $count pins [expr {$count > 0}]
     if {$count} {
+      set times [dict values [dict get $by_level $level]]
       note core_skew_$level [format %.3f [expr {[spread [dict get $by_level $level]] * 1e9}]] ns
+      note core_arrival_$level [format "least %.3f mean %.3f most %.3f" [expr {[tcl::mathfunc::min {*}$times] * 1e9}] \
+        [expr {[::tcl::mathop::+ {*}$times] / [llength $times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]] ns
     }
   }
   set skew [spread $arrivals]

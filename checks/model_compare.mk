@@ -13,6 +13,11 @@ MODEL_PLATFORM_DIR ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 MODEL_MACROS_txc_slice := fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64
 MODEL_MACROS_txc_top := fakeregfile_64x64 fakeregfile_128x64
 MODEL_BLOCKS_txc_top := txc_slice
+# The slice's views are written with scan_en free, since the top's flow
+# times the scan_en tree into the slices with them. The top's views hold it
+# at 0, as functional mode does.
+MODEL_FREE_PORTS_txc_slice := scan_en
+MODEL_FREE_PORTS_txc_top :=
 MODEL_SESSIONS := $(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),$(level):$(corner)))
 
 # The views are written from the functional constraints without
@@ -26,7 +31,7 @@ endef
 # judges. Arguments: level, corner, role.
 define model_session
 @PLATFORM_DIR=$(MODEL_PLATFORM_DIR) MODEL_LEVEL=$(1) MODEL_CORNER=$(2) MODEL_ROLE=$(3) MODEL_OUT=$(MODEL_DIR) \
-	  MODEL_SDC=$(MODEL_DIR)/$(1).views.sdc MODEL_MACROS="$(MODEL_MACROS_$(1))" \
+	  MODEL_SDC=$(MODEL_DIR)/$(1).views.sdc MODEL_MACROS="$(MODEL_MACROS_$(1))" MODEL_FREE_PORTS="$(MODEL_FREE_PORTS_$(1))" \
 	  MODEL_LIBS="$(foreach block,$(MODEL_BLOCKS_$(1)),$(MODEL_VIEWS_DIR)/$(block)/$(block)_$(2).lib)" \
 	  MODEL_NETLIST=$(MODEL_FLOW_DIR)/$(1)/finish.v MODEL_SPEF=$(MODEL_FLOW_DIR)/$(1)/finish.spef \
 	  MODEL_VIEW=$(MODEL_VIEWS_DIR)/$(1)/$(1)_$(2).lib \

@@ -16,7 +16,7 @@ proc figures_path {role} {
 if {[catch {
 
   # INPUTS
-  foreach variable {MODEL_LIBS MODEL_SDC MODEL_MACROS} {
+  foreach variable {MODEL_LIBS MODEL_SDC MODEL_MACROS MODEL_FREE_PORTS} {
     if {![info exists ::env($variable)]} {
       error "$variable is not set"
     }
@@ -102,10 +102,11 @@ if {[catch {
   }
 
   # CONSTRAINTS
-  # The constraints that the views were written from, with scan_en free as
-  # there. Every budget counts from the clock edge at the port, since the
-  # model has no register to take a mean arrival from. Each port delay is
-  # kept, so that it can be set again at zero.
+  # The constraints that the views were written from, with the ports free
+  # that were free there (MODEL_FREE_PORTS). Every budget counts from the
+  # clock edge at the port, since the model has no register to take a mean
+  # arrival from. Each port delay is kept, so that it can be set again at
+  # zero.
   set port_delays {}
   foreach command {set_input_delay set_output_delay} {
     rename $command model_real_$command
@@ -121,7 +122,9 @@ if {[catch {
     puts [join [lrange $unmatched 0 9] \n]
     error "the constraints give [llength $unmatched] warnings"
   }
-  unset_case_analysis [get_ports scan_en]
+  foreach free_port $::env(MODEL_FREE_PORTS) {
+    unset_case_analysis [get_ports $free_port]
+  }
   set_propagated_clock [all_clocks]
 
   # The view's clock-to-output arcs are written without the derates and its

@@ -33,8 +33,10 @@ SLICE_CORNERS := slow typical fast
 SLICE_LIBS := $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT_DIR)/txc_slice_$(corner).lib)
 SLICE_ABSTRACT := $(SLICE_ABSTRACT_DIR)/txc_slice.lef $(SLICE_LIBS)
 
-# A router hook may come with the tools, to be sourced ahead of global routing.
+# A router hook may come with the tools, to be sourced ahead of global routing,
+# and another for the timer that writes the timing views.
 PRE_GLOBAL_ROUTE_TCL ?=
+VIEW_TIMER_TCL ?=
 
 export PLATFORM_DIR RULES_FILE
 
@@ -151,12 +153,12 @@ $(SLICE_VIEW_SDC): $(SLICE_VIEW_SDC).inputs
 # The finished layout's views time its extracted parasitics, so they follow
 # the SPEF too.
 $(SLICE_ABSTRACT_DIR)/txc_slice_%.lib.inputs: $(SLICE_VIEW_DB) $(SLICE_VIEW_MARK) $(SLICE_VIEW_SDC) $(FLOW_ROOT)/lib/timing_view.tcl $(FLOW_ROOT)/txc_slice/setup.tcl \
-  $(if $(filter finish,$(SLICE_VIEW_STAGE)),$(FLOW_BUILD)/txc_slice/finish.spef) content-force
+  $(VIEW_TIMER_TCL) $(if $(filter finish,$(SLICE_VIEW_STAGE)),$(FLOW_BUILD)/txc_slice/finish.spef) content-force
 	$(content_sums)
 # Made by a pattern, so kept by name beside its view.
 .SECONDARY: $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT_DIR)/txc_slice_$(corner).lib.inputs)
 $(SLICE_ABSTRACT_DIR)/txc_slice_%.lib: $(SLICE_ABSTRACT_DIR)/txc_slice_%.lib.inputs
-	$(call run_stage,txc_slice,../lib/timing_view,view_$*,VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_CORNER=$* VIEW_SDC=$(SLICE_VIEW_SDC))
+	$(call run_stage,txc_slice,../lib/timing_view,view_$*,VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_CORNER=$* VIEW_SDC=$(SLICE_VIEW_SDC) VIEW_TIMER_TCL=$(VIEW_TIMER_TCL))
 
 .PHONY: flow-txc_slice-abstract
 flow-txc_slice-abstract: $(SLICE_ABSTRACT)

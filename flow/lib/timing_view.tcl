@@ -18,6 +18,10 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+if {[info exists ::env(VIEW_TIMER_TCL)] && $::env(VIEW_TIMER_TCL) ne ""} {
+  source $::env(VIEW_TIMER_TCL)
+}
+
 set abstract_dir [file join $build_dir abstract]
 file mkdir $abstract_dir
 write_timing_model -library_name ${block_name}_$corner_name -cell_name $block_name \

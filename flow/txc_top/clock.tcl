@@ -1,7 +1,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 open_stage place
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The estimates price every clock net on the clock layers, but only the
+# trunks route there, and the leaves route as signals on M2 to M7. Priced
+# on the trunk layers, the top's registers came 21 ps later once routed
+# than the tree had balanced them to, and the slices' pins 6 ps later, so
+# the slices ran 27 ps early of the top (run M4). The tree and its repair
+# price clock nets on the signal layers, and routing takes the trunk
+# layers again.
+set_routing_layers -signal $signal_layers -clock $signal_layers
 set_placement_padding -masters $rules_padded_masters -left 1 -right 1
 
 # H-TREE TRUNK
@@ -81,15 +88,12 @@ set_dont_touch [lmap inst $trunk_insts {$inst getName}]
 # The tree builder keeps the trunk and builds below the branch buffers. It
 # balances the branches behind clock gates against the rest, and the
 # slices' pins by the insertion delay of the slices' timing views
-# (min_clock_tree_path and max_clock_tree_path, about 157 to 188 ps at the
+# (min_clock_tree_path and max_clock_tree_path, about 120 to 185 ps at the
 # slow corner).
 
-# Clock wires are estimated on the lower trunk layer, not at the kit's
-# average clock resistance. Left unbounded, the tree builder spends skew on
-# data paths: without a bound the top's own registers spread over 71 ps,
-# against the 40 ps that the skew budget gives the top. The bound holds 10 ps
-# of that for routing.
-set_wire_rc -clock -layer [lindex $rules_trunk_layers($block_name) 0]
+# Left unbounded, the tree builder spends skew on data paths: without a
+# bound the top's own registers spread over 71 ps, against the 40 ps that
+# the skew budget gives the top. The bound holds 10 ps of that for routing.
 set skew_bound 30
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable \

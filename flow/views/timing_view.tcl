@@ -26,6 +26,16 @@ set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# The flow frees scan_en for its own repair, and the chip's views hold it at
+# 0 as functional mode does. Left free, its worst path ran into the ring's
+# shadow registers under the crossing bound, which no view carries, and the
+# view read the port 44 ps optimistic (layout P18).
+set_case_analysis 0 [get_ports scan_en]
+
+if {[info exists ::env(VIEW_TIMER_TCL)] && $::env(VIEW_TIMER_TCL) ne ""} {
+  source $::env(VIEW_TIMER_TCL)
+}
+
 write_timing_model -library_name ${block_name}_$corner_name -cell_name $block_name $::env(VIEW_LIB).tmp
 file rename -force $::env(VIEW_LIB).tmp $::env(VIEW_LIB)
 puts "VIEW $block_name $corner_name"

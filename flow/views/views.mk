@@ -185,7 +185,7 @@ $(TOP_VIEW_SDC): $(SDC_txc_top)
 	mv $@.tmp $@
 
 $(VIEWS_WORK)/txc_top/txc_top_%.lib.inputs: $(TOP_VIEW_DB) $(VIEW_FLOW)/txc_top/finish.spef $(VIEW_SLICE_ABSTRACT)/txc_slice_%.lib \
-  $(TOP_VIEW_SDC) $(VIEWS_ROOT)/timing_view.tcl $(FLOW_ROOT)/lib/kit.tcl $(FLOW_ROOT)/lib/stage.tcl content-force
+  $(TOP_VIEW_SDC) $(VIEWS_ROOT)/timing_view.tcl $(FLOW_ROOT)/lib/kit.tcl $(FLOW_ROOT)/lib/stage.tcl $(VIEW_TIMER_TCL) content-force
 	$(content_sums)
 # Kept, so that a view is not built again for a list that was only remade.
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/txc_top/txc_top_$(corner).lib.inputs)
@@ -193,7 +193,7 @@ $(VIEWS_DIR)/txc_top/txc_top_%.lib: $(VIEWS_WORK)/txc_top/txc_top_%.lib.inputs
 	$(call flow_current,$(VIEW_SLICE_ABSTRACT)/txc_slice_$*.lib,$(VIEW_SLICE_ABSTRACT)/txc_slice_$*.lib.inputs)
 	$(call view_run,txc_top,timing_view,view_$*,VIEW_CORNER=$* VIEW_MACROS="$(MACROS_txc_top)" \
 	  VIEW_BLOCK_LIBS=$(VIEW_SLICE_ABSTRACT)/txc_slice_$*.lib VIEW_SPEF=$(VIEW_FLOW)/txc_top/finish.spef \
-	  VIEW_SDC=$(TOP_VIEW_SDC) VIEW_LIB=$@)
+	  VIEW_SDC=$(TOP_VIEW_SDC) VIEW_TIMER_TCL=$(VIEW_TIMER_TCL) VIEW_LIB=$@)
 
 # WEST PIN ORDER
 # The finished top's west pins must stand in the written order.
