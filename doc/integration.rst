@@ -362,8 +362,11 @@ can carry, and the views then read the pins 263 ps and 122 ps optimistic at SS (
 
 The views' clock-to-output arcs are written without the 5% derates and their checks with them,
 so the chip's ``set_timing_derate -cell_delay`` must reach the view instances, as a global
-derate does. The views are written with ``scan_en`` free. In functional mode, hold ``scan_en``
-at 0.
+derate does. The top's views hold ``scan_en`` at 0, as functional mode does, and carry no arc
+on it or on ``test_mode``. The slice's views are written with ``scan_en`` free, since the top
+times its ``scan_en`` tree into the slices with them. The views time a gate's inputs that carry
+one signal one by one, as sign-off's timer does. Timed as switching together, an AO32x1 with
+two inputs on one ring input read 16 ps faster on the early side (M4).
 
 The top's views agree with flat timing within 5 ps, the reset pins included, except at 12 ring
 inputs whose holds read up to 15.0 ps pessimistic and at ``l2_req_ready``, 5.9 ps pessimistic

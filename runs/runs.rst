@@ -353,3 +353,15 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0 at both levels; LVS pass
      - top 8,996.2 um2
      - ``m4_make_signoff.rst``
+   * - P18
+     - txc_top
+     - 833b778 and f53afbc, working build on M4's slice
+     - finish and views; flat timing PASS (core skew 83 ps at SS), model check PASS at both
+       levels, sign-off slack and placement PASS
+     - +25.8 (flow, core_clk); +26.8 (sign-off)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - top 8,900.3 um2
+     - ``p18_top_clock_balance.rst``

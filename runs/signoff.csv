@@ -15,16 +15,16 @@ txc_slice,timed_endpoints,24814
 txc_slice,wire_length_um,144844
 txc_top,bench_hit_latency_cycles,12
 txc_top,bench_texels_per_cycle,14.152
-txc_top,cell_area_um2,8996.17
+txc_top,cell_area_um2,8900.26
 txc_top,core_area_um2,14392.2
 txc_top,die_area_um2,73080.4
 txc_top,excepted_endpoints,1116
 txc_top,exceptions,19
-txc_top,hold_slack_ns,0.010346
+txc_top,hold_slack_ns,0.010053
 txc_top,max_delays_ns,10.943
 txc_top,period_ns,0.943
 txc_top,power_mw,256.436
-txc_top,setup_slack_ns,0.043884
+txc_top,setup_slack_ns,0.026822
 txc_top,synth_cells,35307
 txc_top,timed_endpoints,59602
-txc_top,wire_length_um,678540
+txc_top,wire_length_um,682294
