@@ -5,7 +5,7 @@ Each row is a fault shown in the plan by a concrete case, with its severity, the
 *Copal-TXC plan* and *Copal-TXC interface*, and the test or run that covers it. Rows R1 to R10
 come from the review of the first plan and S1 to S4 from the review of the fixed plan. Test
 names are the testbench's ``+test=`` runs, which *Verification* describes. The result names
-the run that gave it: bench runs pass within the sign-off of run M4 at both levels.
+the run that gave it: bench runs pass within the sign-off of run M5 at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
      - ``test=workload`` (``FIGURE texels_per_cycle`` at least 13), ``test=limits`` with quads
        that load one slice and with skewed slice streams, compared with the reference model's
        cycle count
-     - pass: 14.152 texels per cycle (M4)
+     - pass: 14.152 texels per cycle (M5)
    * - R2
      - Miss on set 5, way 2, the L2 returns beat 1 first. The slice cannot tell which beat is
        last, sets filled after row 45 and the waiting head reads row 44 of the evicted line.
@@ -39,7 +39,7 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
        set in the cycle the last beat is written. Staging drains in arrival order.
      - ``test=directed`` with beat 1 before beat 0 and with interleaved misses, head waiting,
        Murphi model of the miss and fill protocol
-     - pass: bench runs pass (M4), Murphi models pass
+     - pass: bench runs pass (M5), Murphi models pass
    * - R3
      - 64 misses outstanding and a core reset alone. The free list gives id 0 to line B,
        then the L2 returns the old beats of id 0 (line A) into B's way and marks it filled.
@@ -48,7 +48,7 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
        is not outstanding is accepted, dropped and counted.
      - ``test=reset_misses`` with a core reset among 64 outstanding misses, ``test=directed`` with a
        beat for an id that is not outstanding, checking DROPPED_BEATS and that no line changes
-     - pass (M4)
+     - pass (M5)
    * - R4
      - The asynchronous synchronizer output gated the handshake outputs. A reset falling 450 ps
        after an edge moves ``l2_req_valid`` inside the L2's setup window, and one at 800 ps lets
@@ -58,7 +58,7 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
        the reset of all units (refined by S1).
      - ``test=reset`` with the reset pin falling at several phases of a cycle, with assertions
        that handshake outputs change only at edges and no transfer completes into logic in reset
-     - pass (M4)
+     - pass (M5)
    * - R5
      - The ports reopened 8 cycles after the synchronizer released. A quad taken at edge 4
        landed in a register still in reset, and quads taken before the configuration reload
@@ -68,7 +68,7 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
        8 cycles and the first configuration transfer after the reset has landed.
      - ``test=reset`` with an access in the first cycle the ports open, with a configuration
        that differs from the defaults
-     - pass (M4)
+     - pass (M5)
    * - R6
      - With the slice height on an 8.64 um snap, the MX copies' M6 tracks lie half a pitch off
        the top's grid, so no reserved track over the south slices is usable. No 3:2 outline near
@@ -79,7 +79,7 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
      - the flow's floorplan check of track alignment for all four copies, and the rule report's
        count of the top's M6 segments over each copy off its reserved tracks
      - pass: alignment passes in CI and in the rule report, 0 top M6 segments off the reserved
-       tracks over each copy (M4)
+       tracks over each copy (M5)
    * - R7
      - About 110 to 130 mW on the die, 1.4 to 1.6 W/mm2. One feed per rail every 50 um on M9
        gives about 2.7% at 1.6 W/mm2 in the kit's case, most of the 3% for the top alone,
@@ -92,7 +92,7 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
      - sign-off ir at both levels on the workload's activity, and the IR sum script holding
        the two drops to at most 3% and each to its share
      - pass: slice 0.61% against 0.8%, top 1.31% on VDD and 1.41% on VSS against 2.2% at the
-       assumed bumps, 2.02% in all (M4); T3 had missed with 3.14% and 4.18%
+       assumed bumps, 2.02% in all (M5); T3 had missed with 3.14% and 4.18%
    * - R8
      - ``scan_en`` registered at the slice port puts a scan flop on its own enable, and from the
        second shift edge the slice's scan enable follows chain data and corrupts all chains.
@@ -100,7 +100,7 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
      - ``core_clk``, ``scan_en``, ``test_mode`` and the scan ports are not registered.
        ``scan_en`` and ``test_mode`` are buffered trees on no chain, timed in ``shift``.
      - scan shift simulation through all chains at both levels, with runs of 0 and of 1
-     - pass: 37 chains on the final netlists (M4)
+     - pass: 37 chains on the final netlists (M5)
    * - R9
      - A quad of four requests to one slice leaves the slice one request a cycle, and its last
        texel was seen 13 cycles after the quad, over the limit of 12.
@@ -108,7 +108,7 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
      - Empty crossbar queues and the empty request buffer are bypassed, giving 9 cycles for a
        lone request and 12 for four requests to one slice, counted to the last texel.
      - ``test=directed`` (``FIGURE hit_latency_cycles`` at most 12)
-     - pass: 12 cycles (M4)
+     - pass: 12 cycles (M5)
    * - R10
      - With fill writes deferred until staging is full, a slice whose head reads in each cycle
        returns a fill credit only every 5 cycles, the shared fill bus carries one beat in 5, and
@@ -119,7 +119,7 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
      - ``test=limits`` with one slice's head busy and fills for two slices interleaved, the
        mean fill wait of both slices held to at most 3 cycles (fixed bounds, not a figure of
        the reference model)
-     - pass (M4)
+     - pass (M5)
    * - S1
      - The synchronizer output falls asynchronously, and the port-enable flop and the first
        reset pipeline flop both sample it. Either can go metastable and they can disagree, so a
@@ -132,7 +132,7 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
        crossings (reset scheme); RTL simulation cannot show metastability itself. The
        four-state reset simulation (``make check-four-state-top``) holds the control outputs
        known from the edge where the reset has acted
-     - pass (M4), four-state check on the final netlists
+     - pass (M5), four-state check on the final netlists
    * - S2
      - A bilinear raster whose footprints start on any texel position brings 2.56 texels per
        request, a ceiling of 10.24 texels per cycle against the target of 13.
@@ -141,7 +141,7 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
        at least four times per fill. Its ceilings are derived before the RTL.
      - ``test=workload`` (``FIGURE texels_per_cycle`` at least 13), the reference model's
        throughput run
-     - pass: 14.152 texels per cycle (M4)
+     - pass: 14.152 texels per cycle (M5)
    * - S3
      - A ring write sent in the cycle after the ring reset ends is lost, because the node is
        still held in reset behind its synchronizer and nothing tells the sender to wait.
@@ -149,11 +149,11 @@ the run that gave it: bench runs pass within the sign-off of run M4 at both leve
      - ``ring_in_ready`` and ``ring_out_ready`` make the ring valid/ready. Ready is low while
        the node is in reset and for one cycle after.
      - ``test=reset`` with a ring write in the first cycle after the ring reset ends, read back
-     - pass (M4)
+     - pass (M5)
    * - S4
      - A reset of one domain during an invalidate had no defined outcome.
      - medium
      - A core reset completes a pending invalidate, with done after the reload. After a ring
        reset the core finishes the invalidate, its done is discarded and it resumes.
      - ``test=invalidate`` with a core reset and with a ring reset during the drain
-     - pass (M4)
+     - pass (M5)

@@ -134,7 +134,7 @@ differ.
 
 The static drop is split as 0.8% in each slice and 2.2% in the top, 3% in all, counted from
 the bumps, because the top's grid carries the current of all four slices and the two drops add.
-The figures below are sign-off's, from the clean-checkout run M4, with power on the
+The figures below are sign-off's, from the clean-checkout run M5, with power on the
 sustained workload's activity at TT. The top counts each slice with the 56.04 mW of the slice's
 own run. The worst drop in the slice is at its upper tag RAM, and in the top at the miss table
 RAM at the east end of the spine.
@@ -155,13 +155,13 @@ RAM at the east end of the spine.
      - 56.04 mW a copy
    * - ``txc_top``
      - 2.2%
-     - 1.307%
-     - 1.410%
-     - 257.5 mW for the block, 33.4 mW of it in the top's own logic
+     - 1.310%
+     - 1.412%
+     - 257.4 mW for the block, 33.3 mW of it in the top's own logic
    * - in all
      - 3%
-     - 1.920%
-     - 2.023%
+     - 1.923%
+     - 2.025%
      -
 
 We add the two levels with the project's IR sum script (``make check-ir-sum``). At the
@@ -176,7 +176,7 @@ runs up the central channel to the spine and branches as an H-tree to the four s
 and the top's leaves, which are balanced to the slices' insertion delay. Insertion and skew at
 the two timed corners are in the table below. The port budgets count from the mean arrival at
 the block's registers, so the chip balances its tree to ``core_clk`` as to a sink with that mean
-insertion (349 ps at SS and 210 ps at FF).
+insertion (355 ps at SS and 212 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -187,37 +187,42 @@ insertion (349 ps at SS and 210 ps at FF).
      - FF
      - Source
    * - ``core_clk`` insertion to the top's own registers and RAMs, least, mean and most
-     - 326, 349, 375 ps
-     - 186, 210, 232 ps
-     - M4 top sign-off, timing reports
+     - 331, 355, 377 ps
+     - 197, 212, 230 ps
+     - M5 flat timing
+   * - ``core_clk`` insertion to each slice's registers and RAMs, least, mean and most
+     - 294 to 302, 342 to 350, 348 to 356 ps
+     - 176 to 177, 204 to 205, 208 to 209 ps
+     - M5 flat timing
    * - ``core_clk`` insertion in the top's Liberty views, least and most clock tree path at
        the lowest input slew
-     - 242, 353 ps
-     - 150, 225 ps
-     - M4 hand-off views
+     - 261, 354 ps
+     - 163, 223 ps
+     - M5 hand-off views
    * - ``core_clk`` skew over every register and RAM clock pin of the block, through the
        hierarchy
-     - 101 ps, 1 ps over the target (open)
-     - 69 ps
-     - M4 flat timing
+     - 83 ps
+     - 54 ps
+     - M5 flat timing
    * - the same, the top's own pins alone and each slice alone
-     - 49 ps, 55 ps
-     - 46 ps, 32 ps
-     - M4 flat timing
+     - 46 ps, 55 ps
+     - 33 ps, 32 ps
+     - M5 flat timing
    * - ``ring_clk`` insertion, least, mean and most
-     - 171, 173, 175 ps
-     - 101, 103, 106 ps
-     - M4 top sign-off, timing reports
+     - 181, 182, 185 ps
+     - 107, 109, 110 ps
+     - M5's databases, the flat timing check's arrivals read in a session of its own
    * - ``ring_clk`` skew
-     - 5 ps
-     - 5 ps
-     - M4 flat timing
+     - 4 ps
+     - 3 ps
+     - M5 flat timing
 
 The skew target is 100 ps through the hierarchy, and the flat timing check (``make
 check-flat-timing``) times the top and the four slices together from their netlists and SPEF.
-Its report gives the skew but not the insertion delays, so those come from the top's sign-off
-reports and its Liberty views as the table says. The earliest pin is a tag RAM clock pin in a
-slice and the latest a gather register of the top.
+Its report gives the skew and each level's least, mean and most arrival. The earliest pin is a
+tag RAM clock pin in a slice and the latest a gather register of the top. The top's tree is
+balanced on wires priced as routed, the leaves on the signal layers and the trunks on M6 and M7
+(run P18).
 
 ``ring_clk`` runs at 10 ns (100 MHz), asynchronous to ``core_clk``. It enters beside the core
 clock and drives the ring node's 398 clock pins through a small tree of its own. All its
@@ -341,8 +346,9 @@ the mean arrival, which the project's constraints compute through the sign-off c
 procedures (``/opt/signoff/sdc.tcl``). ``make views`` writes each file with the SS and FF
 corners loaded, then reads it back alone on the handed-off netlist and SPEF and requires every
 endpoint to time as under the project's constraints, within 1 ps at each corner. The chip needs
-nothing outside the hand-off to read them. In run M4 every written SDC timed both levels in
-both modes as the project's constraints do, within 0.7 ps, with no endpoint apart or untimed.
+nothing outside the hand-off to read them. In run M5 every written SDC timed both levels in
+both modes as the project's constraints do, the worst slack within 0.71 ps and every endpoint
+within 0.99 ps, with none apart or untimed.
 
 The Liberty views are built from the same constraints as sign-off and come from routed and
 extracted databases. The timing views of ``txc_top`` hold only the ports' arcs. The register
@@ -368,9 +374,8 @@ times its ``scan_en`` tree into the slices with them. The views time a gate's in
 one signal one by one, as sign-off's timer does. Timed as switching together, an AO32x1 with
 two inputs on one ring input read 16 ps faster on the early side (M4).
 
-The top's views agree with flat timing within 5 ps, the reset pins included, except at 12 ring
-inputs whose holds read up to 15.0 ps pessimistic and at ``l2_req_ready``, 5.9 ps pessimistic
-(open items below), and the slice's views agree within 0.5 ps.
+The top's views agree with flat timing within 1.4 ps at every port (4,904 figures at each
+corner, the reset pins included), and the slice's views within 0.5 ps (run M5).
 The chip's sign-off can time across the block flat from the netlists and SPEF where it needs
 paths inside the slices, which no view of the top carries.
 
@@ -400,11 +405,10 @@ The kit's SRAM views are typical only. The constraints therefore derate every SR
 Open items
 ----------
 
-The block is not signed off. Run M4, ``make signoff`` from a clean checkout, gave SIGNOFF PASS
-at ``txc_slice`` and at ``txc_top`` and a clean rule report at both levels, but the core skew
-through the hierarchy misses its target by 1 ps at SS and the top's views miss the 5 ps
-agreement with flat timing at 12 ring inputs. The items below stay open, each with its figure.
-The project keeps them in ``signoff/pending`` and the README.
+The block is signed off. Run M5, ``make signoff`` from a clean checkout, gave SIGNOFF PASS at
+``txc_slice`` and at ``txc_top``, and every script of the project's own passed, and
+``signoff/pending`` is empty. Release 1.0 comes from it. The items below are what we know to be
+weak or narrower than it looks.
 
 .. list-table::
    :header-rows: 1
@@ -413,18 +417,11 @@ The project keeps them in ``signoff/pending`` and the README.
    * - Item
      - Figure
      - Run
-   * - Core skew through the hierarchy
-     - 101 ps at SS against 100 ps (69 ps at FF). The top's own registers spread over 49 ps
-       and sit 16 ps later than in M3 since the trunks are routed first on M6 and M7; the
-       slices are unchanged. The tree is not balanced again after routing.
-     - M4
-   * - Liberty views of the top against flat timing
-     - the holds of 12 ring inputs read 13.5 to 15.0 ps pessimistic at SS and 7.0 to 7.9 ps at
-       FF, and the setup of ``l2_req_ready`` 5.9 ps pessimistic at SS. Each ring path ends at
-       the AO32x1 multiplexer before a ring spare register, whose early arc the view writer's
-       timer puts at 24 to 27 ps against sign-off's 42 ps. Every other figure agrees within
-       5 ps, the reset pins included, and the slice's views within 0.5 ps.
-     - M4
+   * - Margins
+     - hold inside the slice is +8.2 ps at FF, +8 ps in flat timing. The top's setup is
+       +26.8 ps, with the gather's ``tex_`` outputs the worst paths, and the skew through the
+       hierarchy has 17 ps left at SS.
+     - M5
    * - Equivalence in CI
      - proves the placed slice with its registers free rather than paired one to one. Sign-off's
        equiv and rtl checks pair them and pass at both levels.

@@ -790,7 +790,15 @@ centre and branch buffers at the slice clock-pin columns, and leaves the tree bu
 which balances the gated branches; given every gated net as a tree of its own, it left gated
 branches up to 190 ps late (run P7). The first routed top had 71 ps of skew against its 40 ps
 budget. With the tree builder's skew bound of 30 ps the top's registers spread over 34 ps, and
-the skew through the hierarchy is 82 ps at SS and 55 ps at FF (run M3).
+the skew through the hierarchy was 82 ps at SS and 55 ps at FF (run M3). Once the trunks were
+routed first on M6 and M7 it rose to 101 ps (M4), because the tree was balanced on leaves
+priced on the trunk layers while they route as signals on M2 to M7, 22 ps slower than
+estimated, so the slices ran early of the top. The clock stage now prices clock nets on the
+signal layers while it builds and repairs the tree. The top's registers then arrive at 331 to
+377 ps at SS and the slices' at 294 to 356 ps, and the skew through the hierarchy is 83 ps at SS
+and 54 ps at FF (run M5). Of the plan's split, the top's own 46 ps and each slice's 55 ps are
+over their 40 ps shares, and the offset between the levels is under its 20 ps, so the total
+holds.
 
 Inside the slice the clock enters at the centre of the pin edge, runs north on M5 to the slice
 centre and branches on M6 and M5 to four quadrant taps that feed the leaf clusters and the RAM

@@ -365,3 +365,15 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0
      - top 8,900.3 um2
      - ``p18_top_clock_balance.rst``
+   * - M5
+     - both
+     - 3c257e6, clean checkout
+     - make signoff: SIGNOFF PASS at both levels, and every own script passes (flat skew 83 ps
+       at SS, model check 0 faults)
+     - slice +60.2, top +26.8 (sign-off)
+     - 0
+     - slice +8.2, top +10.1 (sign-off, FF)
+     - 0
+     - 0 at both levels; LVS pass
+     - top 8,900.3 um2
+     - ``m5_make_signoff.rst``
