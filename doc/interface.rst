@@ -523,6 +523,12 @@ Ring registers
      - RO
      - 0
      - ``tex_`` transfers
+   * - 0x30
+     - MISS_PEAK
+     - RO
+     - 0
+     - [6:0] the most misses outstanding at the end of a core cycle with count_enable at 1,
+       since the last core reset. Present from release 1.1; in release 1.0 the offset reads 0.
 
 ``nn`` in the ID reset value is ``ring_node_id``. The counters at 0x10 to 0x2C are 32 bits, wrap,
 live in the core domain, are cleared by a core reset and count only while count_enable is 1.
@@ -531,6 +537,24 @@ when two of its enabled selects t and u lie in one bank at different rows, that 
 t[0] = u[0] and t[3] differs. After the block has gone idle with
 count_enable at 1 since the last core reset, REQUESTS equals HITS plus MISSES and FILL_BEATS
 equals twice MISSES.
+
+Miss peak
+---------
+
+MISS_PEAK lets the driver choose miss_limit from a real workload. A miss is outstanding from
+the cycle in which the miss table gives it an id until its last beat is accepted. In every core
+cycle in which the core holds count_enable at 1, the peak takes the number outstanding at the
+end of that cycle if it is larger. A core reset clears the peak, and it lives in the core domain
+like the counters, so a read returns the ring-side shadow under the counters' rules below.
+
+- The peak never exceeds 64, nor the largest miss_limit under which a miss has been allocated
+  since the last core reset.
+- A lower miss_limit stops allocation but leaves the misses already outstanding. A write that
+  sets count_enable to 1 together with a miss_limit below the outstanding count therefore
+  records that count, and the peak then reads above the limit in force.
+- With count_enable at 0 the peak keeps its value.
+- On the sustained workload the reference model gives a peak of 54 (see the workload notes,
+  section Buffer depths), and the block must read the same after the run.
 
 Configuration and snapshot handshakes
 -------------------------------------
@@ -555,10 +579,10 @@ While the core is out of reset, two bounds hold:
   long a transfer takes within that window is free.
 - While ``core_rst_n`` is low, and for 12 ring cycles after it rises, config_current may read
   either value.
-- A read of a counter, of core_ready or of invalidate_done returns a value that the core held
-  at most 10 ring cycles before the edge that takes the read. The counters, core_ready and
-  invalidate_done travel in one snapshot word. After a core reset the bound counts from the
-  ring edge that sees ``core_rst_n`` high again.
+- A read of a counter, of MISS_PEAK, of core_ready or of invalidate_done returns a value that
+  the core held at most 10 ring cycles before the edge that takes the read. The counters,
+  core_ready, invalidate_done and, from release 1.1, MISS_PEAK travel in one snapshot word.
+  After a core reset the bound counts from the ring edge that sees ``core_rst_n`` high again.
 
 Which quads see a new CTRL value, and which events are counted around a change of count_enable,
 is free within these bounds. During a core reset the shadows keep their last values and the
@@ -596,8 +620,8 @@ Resets
      - 64 ``core_clk`` cycles and 4 ``ring_clk`` cycles
      - 8 ``ring_clk`` cycles and 64 ``core_clk`` cycles
    * - Cleared
-     - tags, line state, queues, FIFOs, staging, gather, miss table, counters, the core's
-       copy of CTRL and the invalidate state
+     - tags, line state, queues, FIFOs, staging, gather, miss table, counters, the miss
+       peak, the core's copy of CTRL and the invalidate state
      - ring registers, shadows, the node's packets, the ring side of the handshakes
    * - Kept
      - ring registers and shadows
