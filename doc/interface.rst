@@ -553,7 +553,7 @@ like the counters, so a read returns the ring-side shadow under the counters' ru
   sets count_enable to 1 together with a miss_limit below the outstanding count therefore
   records that count, and the peak then reads above the limit in force.
 - With count_enable at 0 the peak keeps its value.
-- On the sustained workload the reference model gives a peak of 54 (see the workload notes,
+- On the sustained workload the reference model gives a peak of 38 (see the workload notes,
   section Buffer depths), and the block must read the same after the run.
 
 Configuration and snapshot handshakes

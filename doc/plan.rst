@@ -357,7 +357,7 @@ that can use it again.
      - 5
      - 4
      - none needed, one slice can send 0.8 misses a cycle while allocation serves the whole
-       block at one a cycle and the workload needs at most 0.25
+       block at two ids in three cycles and the workload needs at most 0.25
    * - ``fill_credit``
      - broadcast at 2, written at 5 at the earliest (pulse), top register at 6, broadcast at 7
      - 5

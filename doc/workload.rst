@@ -181,9 +181,13 @@ The workload reaches 14.15 texels per cycle at every fill depth, which clears
 the target of 13. It is bound by the banks. They are busy 99.5% of the time,
 and the gap to 14.2 is the cold start of the first tile row. The fill depth
 makes no difference here, because fills average 0.44 beats per cycle and the
-write scheduler keeps two fill credits free at every depth. The tag stage never
-stalled, the request buffer never held an entry and no fill beat waited for a
-credit.
+write scheduler keeps two fill credits free at every depth. The tag stage
+stalls for a miss credit in the rows that miss (3,182 cycles in the spread order
+at ``FILL_DEPTH`` 4), because the miss table allocates two ids in three cycles
+while the L2 takes every request: an id is allocated only when the ``l2_req_``
+output register and the staging register behind it are not both full. The
+deferred FIFOs keep the banks fed through these stalls, so the figure does not
+change. The request buffer holds up to 4 entries behind them.
 
 The L2 latency that the block hides is limited by the 128-entry deferred FIFOs
 and the quad-order FIFO. The quad-order FIFO is full in steady state and the
@@ -268,11 +272,11 @@ order at ``FILL_DEPTH`` 4.
      - Comment
    * - Crossbar queue
      - 8
-     - 0 (3 in tile order)
+     - 5
      - holds a one-slice quad after the bypass
    * - Slice request buffer
      - 6
-     - 0
+     - 4
      - covers the 4-cycle request loop
    * - Deferred FIFO
      - 128
@@ -292,5 +296,5 @@ order at ``FILL_DEPTH`` 4.
      - full in steady state
    * - Miss table
      - 64
-     - 54
-     - peak during the miss rows
+     - 38
+     - peak during the miss rows, bound by the allocation rate

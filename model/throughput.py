@@ -390,6 +390,7 @@ class Cache:
         self.miss_way = [None] * MISS_IDS
         self.miss_pointer = 0
         self.l2_req = None
+        self.l2_stage = None
 
         # FILL ROUTER
         self.fill_ready = False
@@ -479,7 +480,9 @@ class Cache:
         allocate = None
         outstanding = sum(self.miss_valid)
         free_ids = [identifier for identifier in range(MISS_IDS) if not self.miss_valid[identifier]]
-        if free_ids and outstanding < MISS_LIMIT and (self.l2_req is None or l2_taken):
+        # The plan's miss table: an id is allocated only when the l2_req_ output register and
+        # the staging register behind it are not both full at the start of the cycle.
+        if free_ids and outstanding < MISS_LIMIT and (self.l2_req is None or self.l2_stage is None):
             for step in range(SLICES):
                 index = (self.miss_pointer + step) % SLICES
                 if self.miss_queues[index]:
@@ -595,7 +598,18 @@ class Cache:
                 self.miss_queues[index].append(self.miss_spine[index])
             check(len(self.miss_queues[index]) <= MISS_QUEUE_DEPTH, "miss queue overflow")
             self.miss_spine[index] = self.slices[index].miss_out
-        self.l2_req = l2_next
+        # The staging register moves to the output register when that is empty or taken (the L2
+        # model takes every request), and an allocation goes straight to the output register
+        # only when both are empty.
+        out_next = self.l2_stage
+        stage_next = None
+        if l2_next is not None:
+            if self.l2_req is None and self.l2_stage is None:
+                out_next = l2_next
+            else:
+                stage_next = l2_next
+        self.l2_req = out_next
+        self.l2_stage = stage_next
         if first_seen_id is not None:
             self.first_beat_seen[first_seen_id] = True
         if release_id is not None:
@@ -642,7 +656,7 @@ class Cache:
         return (not self.source and self.input is None and not any(self.queues)
                 and all(request is None for request in self.xbar_out) and not self.quad_order
                 and self.tex_out is None and not any(self.miss_queues) and not any(self.miss_valid)
-                and all(miss is None for miss in self.miss_spine) and self.l2_req is None
+                and all(miss is None for miss in self.miss_spine) and self.l2_req is None and self.l2_stage is None
                 and not self.l2_beats and self.router_input is None and self.router_lookup is None
                 and all(beat is None for beat in self.fill_bus)
                 and all(slice_unit.idle() for slice_unit in self.slices))
