@@ -34,6 +34,7 @@ SDC_txc_top := constraints/txc_top.func.sdc
 include tools/tools.mk
 include checks.mk
 include flow/flow.mk
+include eco/miss_peak/miss_peak.mk
 
 .PHONY: help synth-slice synth-top model test ci signoff
 
@@ -65,7 +66,7 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Each step leaves a mark when it passes. A step whose inputs failed is not run, and counts as failed.
-CI_STEPS := tools design-slice design-top place-slice equivalence-slice early-slice early-top floorplan
+CI_STEPS := tools design-slice design-top design-eco place-slice equivalence-slice early-slice early-top early-eco floorplan
 CI_FLOW := $(CI_DIR)/flow
 SLICE_PLACED_DEF := $(CI_FLOW)/txc_slice/place.def
 SLICE_PLACED_NETLIST := $(CI_FLOW)/txc_slice/place.v
@@ -101,6 +102,11 @@ ci-design-top:
 	signoff run -j 4 signoff/txc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/design_top
 	touch $(CI_DIR)/steps/design-top
 
+# The ECO's bench runs on the patched copy of the sources.
+ci-design-eco: eco-sources
+	signoff run -j 4 signoff/txc_top_miss_peak.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/design_eco
+	touch $(CI_DIR)/steps/design-eco
+
 ci-place-slice: synth-slice
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW) flow-txc_slice-place
 	touch $(CI_DIR)/steps/place-slice
@@ -117,6 +123,10 @@ ci-early-top: synth-top
 	signoff run -j 4 signoff/txc_top.toml --early $(SYNTH_DIR)/txc_top/synth.v --out $(CI_DIR)/early_top
 	touch $(CI_DIR)/steps/early-top
 
+ci-early-eco: eco-synth
+	signoff run -j 4 signoff/txc_top_miss_peak.toml --early $(ECO_SYNTH)/synth.v --out $(CI_DIR)/early_eco
+	touch $(CI_DIR)/steps/early-eco
+
 ci-floorplan: ci-place-slice synth-top
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW) flow-ci
 	touch $(CI_DIR)/steps/floorplan
@@ -127,7 +137,8 @@ ci-floorplan: ci-place-slice synth-top
 # A step that fails is listed, and the later steps still run where they can.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_STEPS := flow-slice signoff-slice flow-top signoff-top rules-slice rules-top flat-timing \
-  vt-mix ir-sum scan-slice scan-top four-state-slice four-state-top floorplan views model-compare
+  vt-mix ir-sum scan-slice scan-top four-state-slice four-state-top floorplan views model-compare \
+  eco-flow eco-signoff eco-rules eco-flat-timing eco-vt-mix eco-ir-sum eco-scan eco-four-state eco-views eco-model-compare
 SIGNOFF_CHECKS := CHECK_SLICE_NETLIST=build/flow/txc_slice/finish.v CHECK_TOP_NETLIST=build/flow/txc_top/finish.v
 
 signoff: synth-slice synth-top
@@ -170,6 +181,12 @@ signoff-four-state-top:
 signoff-floorplan:
 	$(MAKE) --no-print-directory flow-check
 signoff-views:
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory $(addprefix views-,$(VIEW_LEVELS))
 signoff-model-compare:
 	$(MAKE) --no-print-directory check-model-compare
+
+# Release 1.1: the MISS_PEAK ECO on the finished top of release 1.0.
+signoff-eco-flow:
+	$(MAKE) --no-print-directory eco-flow
+$(addprefix signoff-,$(filter-out eco-flow,$(filter eco-%,$(SIGNOFF_STEPS)))): signoff-eco-%:
+	$(MAKE) --no-print-directory eco-$*

@@ -6,6 +6,8 @@
 CHECKS_DIR := build/checks
 CHECK_SLICE_NETLIST ?= build/flow/txc_slice/finish.v
 CHECK_TOP_NETLIST ?= build/flow/txc_top/place.v
+# The RTL run reads the file list of the release's sources unless given another.
+CHECK_TOP_RTL_LIST ?=
 CHECK_ENV := $(if $(SIMULATOR),SIMULATOR=$(SIMULATOR)) CHECK_THREADS=4
 
 .PHONY: check-scan-slice check-scan-top check-four-state-slice check-four-state-top
@@ -21,7 +23,7 @@ check-four-state-slice:
 	$(CHECK_ENV) bash tools/four_state.sh txc_slice $(CHECKS_DIR)/four_state_slice_netlist netlist $(CHECK_SLICE_NETLIST)
 
 check-four-state-top:
-	$(CHECK_ENV) bash tools/four_state.sh txc_top $(CHECKS_DIR)/four_state_top_rtl rtl
+	$(CHECK_ENV) bash tools/four_state.sh txc_top $(CHECKS_DIR)/four_state_top_rtl rtl $(CHECK_TOP_RTL_LIST)
 	$(CHECK_ENV) bash tools/four_state.sh txc_top $(CHECKS_DIR)/four_state_top_netlist netlist $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
 
 # OWN SIGN-OFF SCRIPTS

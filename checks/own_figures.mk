@@ -9,14 +9,16 @@ IR_TOP_REPORT ?= $(SIGNOFF_TOP_OUT)/report.json
 # The levels' shares of the drop are their locked limits.
 IR_SLICE_LIMITS := signoff/txc_slice.limits.toml
 IR_TOP_LIMITS := signoff/txc_top.limits.toml
+VT_DIR ?= build/checks/vt_mix
+IR_DIR ?= build/checks/ir_sum
 
 .PHONY: check-vt-mix check-ir-sum
 
 check-vt-mix:
-	mkdir -p build/checks/vt_mix
-	python3 checks/vt_mix.py --slice $(VT_SLICE_NETLIST) --top $(VT_TOP_NETLIST) --report build/checks/vt_mix/vt_mix.txt
+	mkdir -p $(VT_DIR)
+	python3 checks/vt_mix.py --slice $(VT_SLICE_NETLIST) --top $(VT_TOP_NETLIST) --report $(VT_DIR)/vt_mix.txt
 
 check-ir-sum:
-	mkdir -p build/checks/ir_sum
+	mkdir -p $(IR_DIR)
 	python3 checks/ir_sum.py --slice $(IR_SLICE_REPORT) --top $(IR_TOP_REPORT) \
-	  --slice-limits $(IR_SLICE_LIMITS) --top-limits $(IR_TOP_LIMITS) --report build/checks/ir_sum/ir_sum.txt
+	  --slice-limits $(IR_SLICE_LIMITS) --top-limits $(IR_TOP_LIMITS) --report $(IR_DIR)/ir_sum.txt
