@@ -127,7 +127,8 @@ eco-four-state: $(ECO_TOP)/finish.odb $(ECO_BUILD)/txc_top_rtl.f
 # Built from the ECO's folder as from the flow's, with the slice of
 # release 1.0 beside the top.
 ECO_VIEWS := $(ECO_BUILD)/views
-eco-views: $(ECO_TOP)/finish.odb $(ECO_TOP)/finish.gds
+eco-views: $(ECO_TOP)/finish.odb $(ECO_TOP)/finish.gds $(RULES_FILE)
+	ln -sfn $(abspath $(dir $(RULES_FILE))) $(ECO_FLOW)/rules
 	$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS)
 
 # make views builds the views of both releases.
