@@ -28,3 +28,18 @@ txc_top,setup_slack_ns,0.026822
 txc_top,synth_cells,35307
 txc_top,timed_endpoints,59602
 txc_top,wire_length_um,682294
+txc_top_miss_peak,bench_hit_latency_cycles,12
+txc_top_miss_peak,bench_texels_per_cycle,14.152
+txc_top_miss_peak,cell_area_um2,8919.45
+txc_top_miss_peak,core_area_um2,14392.2
+txc_top_miss_peak,die_area_um2,73080.4
+txc_top_miss_peak,excepted_endpoints,1144
+txc_top_miss_peak,exceptions,19
+txc_top_miss_peak,hold_slack_ns,0.010053
+txc_top_miss_peak,max_delays_ns,10.943
+txc_top_miss_peak,period_ns,0.943
+txc_top_miss_peak,power_mw,257.457
+txc_top_miss_peak,setup_slack_ns,0.026822
+txc_top_miss_peak,synth_cells,35615
+txc_top_miss_peak,timed_endpoints,59707
+txc_top_miss_peak,wire_length_um,685557
