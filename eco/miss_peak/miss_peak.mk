@@ -138,3 +138,13 @@ endif
 
 eco-model-compare:
 	$(MAKE) --no-print-directory check-model-compare MODEL_VIEWS_DIR=$(ECO_VIEWS) MODEL_FLOW_DIR=$(ECO_FLOW) MODEL_DIR=$(ECO_CHECKS)/model_compare
+
+# PICTURE
+$(ECO_TOP)/finish.png.inputs: $(ECO_TOP)/finish.odb $(FLOW_ROOT)/lib/picture.tcl
+$(ECO_TOP)/finish.png: $(ECO_TOP)/finish.png.inputs
+	QT_QPA_PLATFORM=offscreen PICTURE_MACROS="$(MACROS_txc_top)" PICTURE_DEF=$(ECO_TOP)/finish.def \
+	  PICTURE_PNG=$@ PICTURE_EXTRA_LEF="$(SLICE_ABSTRACT_DIR)/txc_slice.lef" \
+	  $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/lib/picture.tcl > $(ECO_TOP)/finish_picture.log 2>&1
+
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/finish.png
