@@ -3,9 +3,11 @@ Design review
 
 Each row is a fault shown in the plan by a concrete case, with its severity, the fix now in
 *Copal-TXC plan* and *Copal-TXC interface*, and the test or run that covers it. Rows R1 to R10
-come from the review of the first plan and S1 to S4 from the review of the fixed plan. Test
+come from the review of the first plan, S1 to S4 from the review of the fixed plan, and E1 to
+E6 from the review of the miss peak ECO of release 1.1, E6 found by its bench. Test
 names are the testbench's ``+test=`` runs, which *Verification* describes. The result names
-the run that gave it: bench runs pass within the sign-off of run M5 at both levels.
+the run that gave it: bench runs pass within the sign-off of run M5 at both levels, and rows E1
+to E6 within the sign-off of the ECO's working build X4 (``runs/x4_miss_peak_eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +159,61 @@ the run that gave it: bench runs pass within the sign-off of run M5 at both leve
        reset the core finishes the invalidate, its done is discarded and it resumes.
      - ``test=invalidate`` with a core reset and with a ring reset during the drain
      - pass (M5)
+   * - E1
+     - The ECO's incremental detailed route moves neighbouring nets and the clock trunks to make
+       room, as the top's first route moved three trunks onto M4 and M5. The rule report then
+       counts trunk misses, and every moved net counts in nets_rerouted.
+     - high
+     - The ECO stage holds the trunks and every net that the change does not touch, and routes
+       out trunk jogs below M6 after its route. nets_rerouted counts the new and changed nets,
+       and the ECO's record names every other net that was routed again.
+     - rule report on the ECO'd top, the [frozen] check and the ECO's goals
+     - pass: 0 trunk misses, 245 cells added, 83 removed (X4)
+   * - E2
+     - New snapshot bits hung on the nearest ungated ``core_clk`` leaf load every cycle. When
+       the peak steps from 63 to 64 while the ring node lands the snapshot, the shadow can take
+       a mix such as 127, and equivalence fails on registers that the synthesized netlist has
+       behind the snapshot clock gate.
+     - high
+     - Each new flop is clocked from the net that clocks it in the synthesized netlist: the
+       snapshot bits from a leaf of the snapshot clock gate, the peak from an ungated
+       ``core_clk`` leaf, the shadow from a ``ring_clk`` leaf.
+     - sign-off equiv and rtl on the ECO'd top, ``test=limits`` reading 0x30 at every ring edge
+       while the peak steps to 64
+     - pass (X4)
+   * - E3
+     - The bench already has the twelve runs that sign-off allows, so a thirteenth run for
+       MISS_PEAK fails the design check.
+     - medium
+     - The MISS_PEAK cases join ``limits``, ``reset``, ``registers``, ``reset_ring_first``,
+       ``reset_misses``, ``random`` and ``workload``.
+     - sign-off bench on the ECO configuration
+     - pass: 12 runs (X4)
+   * - E4
+     - The plan bounded the peak by the miss_limit in force while it grew. With 40 misses
+       outstanding and count_enable 0, a write that sets count_enable to 1 and miss_limit to 8
+       together makes the peak 40 by its own definition.
+     - medium
+     - The peak never exceeds 64, nor the largest miss_limit under which a miss has been
+       allocated since the last core reset.
+     - ``test=registers`` with count_enable and a lower limit written together
+     - pass (X4)
+   * - E5
+     - not a fault: a configuration under another name than the locked limits was expected to
+       fail the lock check.
+     - none
+     - None needed. The ECO's configuration includes the locked ``txc_top`` limits and passes
+       the lock check.
+     - CI's lock check on the ECO configuration
+     - pass (X4)
+   * - E6
+     - The reference model allocated a miss id in every cycle in which the L2 took the
+       previous request, with one output register. The plan's miss table allocates only when
+       the output register and the staging register behind it are not both full, which gives
+       two ids in three cycles while the L2 takes every request. On the workload the model's
+       peak was 54 and the block's 38.
+     - medium
+     - The model follows the plan's miss table. Its workload figure is unchanged at 14.15
+       texels per cycle at every fill depth, and its miss peak is 38.
+     - ``test=workload``, MISS_PEAK against the reference model's peak
+     - pass: 38 (X4)

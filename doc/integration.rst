@@ -278,6 +278,23 @@ adapter that holds its packet, or a ring write sent just after a ring reset ends
 static while ``ring_rst_n`` is high. The node adds one ring cycle of latency, and a ring reset
 discards the packets inside it.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only ring register MISS_PEAK at offset 0x30 (*Copal-TXC interface*,
+section Miss peak), which reads 0 in release 1.0. The driver can read it after a representative
+workload with count_enable at 1 and set miss_limit from it. Nothing else at the ports changes.
+
+The change was made as an ECO on the routed top of release 1.0, and the slice is that of
+release 1.0. The outline, the pins, the pin order, the power grid and the clock tree's trunks
+are those of release 1.0, so a chip floorplan built on release 1.0 takes release 1.1 without
+change. The new cells sit in free sites of the top and add 21 registers to the chains
+``scan_out[34]`` (14) and ``scan_out[36]`` (7), so a scan pattern set of release 1.0 must be
+regenerated. ``make views`` writes the views of release 1.1 into ``build/eco/miss_peak/views``
+beside those of release 1.0 in ``build/views``, with the same files and the same read-back
+checks. The timing views of the top differ from release 1.0's only on the paths through the
+new cells.
+
 Port budgets and timing views
 -----------------------------
 

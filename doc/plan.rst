@@ -1093,3 +1093,78 @@ Registers include 14 clock gates in the slice and 84 at the top. The slice's oth
 mostly in the line state, where the update logic of the 128 pending-read counters takes
 7,769 cells. The bank array's cells are the port multiplexers in front of the
 bank pins.
+
+Release 1.1: the miss peak ECO
+------------------------------
+
+Release 1.1 adds the ring register MISS_PEAK (offset 0x30, see *Copal-TXC interface*, section
+Miss peak). It is made as an ECO on the finished top of release 1.0, so the slice and the top's
+floorplan, placement, pins and clock tree stay as they were signed off. The sources, flow
+scripts and databases of release 1.0 are left as they are, and ``make`` still rebuilds them
+exactly.
+
+Only the top's RTL changes:
+
+- The miss table exports its registered count of outstanding misses (7 bits).
+- The core control unit keeps a 7-bit peak register beside the counters. It loads the count
+  when count_enable is 1 and the count is larger, and the core reset clears it.
+- The snapshot word grows from 258 to 265 bits. The ring node gains a 7-bit shadow, cleared
+  by the ring reset and loaded when a snapshot lands, and the read at 0x30.
+
+That is 21 new registers (7 peak bits, 7 snapshot bits, 7 shadow bits), all scan flops. The
+seven new snapshot bits are behind the snapshot clock gate like the rest of the word, so the
+word stays whole while the peak changes.
+
+ECO stage
+~~~~~~~~~
+
+``eco/miss_peak`` holds patches to the RTL, the testbench and the reference model, which make
+applies to a copy under ``build/eco/miss_peak/src``, and the ECO stage, which runs on the
+finished database of release 1.0:
+
+#. The patched RTL is synthesized as the release's RTL is. This netlist is the ECO's
+   synthesized design.
+#. ``cones.py`` compares it with the netlist of the start database. Registers that the start
+   lacks are new. A register whose fan-in cone reads a new register has a new function, and
+   nothing else can change. The combinational cells of the new and changed registers' cones
+   are copied. Every load of a new register's output must lie in a copied cone. Equivalence
+   of the finished layout with the synthesized netlist proves the list complete.
+#. The new cells are made in the database. Their boundary pins join the start nets of the
+   same registers, macro pins and ports. A port input is taken after its port buffer.
+#. The changed registers' data pins move to their new cones, and each gate of the old cones
+   whose output then drives nothing is removed.
+#. New cells are seeded at the mean place of their drivers and loads and legalized into free
+   sites with every start cell locked.
+#. Each new register is clocked from the net that clocks it in the synthesized netlist, at the
+   nearest leaf: the snapshot bits from a leaf of the snapshot clock gate, the peak bits from
+   an ungated ``core_clk`` leaf and the shadow bits from a ``ring_clk`` leaf. A snapshot bit on
+   an ungated leaf would load every cycle and tear the word. Each takes the scan enable net of
+   the nearest register on its leaf.
+#. The new core registers are stitched behind the last flop of the core chain whose end lies
+   nearest, and the shadow bits behind the ring chain's last flop, ahead of the scan output.
+#. Every net that the change does not touch is made special, so the router keeps its wires and
+   routes the changed nets around them, as the finish stage keeps the trunks. A new cell in a
+   free site often lies under start wires on M2 that shut its pins in, so each start net with
+   an M2 wire over a signal pin of a new cell is routed again with the change. The report names
+   each of them.
+#. The routed change is extracted, and its new nets alone are repaired for slew, load, setup
+   and hold. Repair cells are legalized and routed as above, trunk jogs below M6 are routed
+   out, and the fill, DEF, netlist and parasitics are written.
+
+Sign-off
+~~~~~~~~
+
+``signoff/txc_top_miss_peak.toml`` includes the locked limits of ``txc_top`` unchanged and
+takes the patched RTL as its design. Its [frozen] table starts from the finished top of
+release 1.0 and keeps ports, pins, pin order, outline, placement and clock tree. It lists as
+exceptions each removed gate and each new register on a clock tree, written by
+``eco/miss_peak/frozen.py`` from the stage's report. Its goals bound the cells added and
+removed and the nets routed again. Our own scripts run on the ECO'd top with the slice of
+release 1.0: flat timing and skew, the IR sum, the Vt mix, the rule report, scan shift
+through every chain, the four-state reset check, the hand-off views and their comparison
+with flat timing. ``make signoff`` builds release 1.0, then the ECO, and signs off both.
+
+The testbench keeps its twelve runs, the most that sign-off allows, and the MISS_PEAK cases
+join the runs ``limits``, ``reset``, ``registers``, ``reset_ring_first``, ``reset_misses``,
+``random`` and ``workload`` (see *Verification*). On the workload the bench reads the reference
+model's peak of 38.

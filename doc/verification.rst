@@ -201,6 +201,133 @@ The VCD of the workload for the flow's IR analysis comes from the same bench, ru
 finished netlists by ``make power-vcd-txc_slice`` and ``make power-vcd-txc_top``
 (``tests/power``). It writes 2,048 cycles from the 4,096th quad and is not one of the 12 runs.
 
+Release 1.1: MISS_PEAK
+----------------------
+
+Release 1.1 adds MISS_PEAK at ring offset 0x30 (*Copal-TXC interface*, section Miss peak). Its
+bench cases are in the ECO's bench patch for release 1.1 (``eco/miss_peak/tb.patch``), not in
+``tb/``, which stays as release 1.0 has it. ``make eco-sources`` applies the patch with the RTL
+and model patches to a copy of the sources, and sign-off runs the 12 runs of
+``designs/txc_top_miss_peak.json`` from that copy. The cases join existing runs, so no run is
+added.
+
+Every read of MISS_PEAK is held to bounds that the bench takes from the ports:
+
+- Bits 31 to 7 read 0.
+- The value is at most the highest miss_limit in force while a miss waited at ``l2_req_`` since
+  the last core reset. Until 10 ring cycles after a core reset ends, the bound from before the
+  reset also holds.
+- With no reset in its window and count_enable at 1 since the last core reset, the value is at
+  least the most misses that the L2 model held at once 10 ring cycles before the read. The block
+  counts a miss from its id, so it can hold two more than the L2 model (the request and staging
+  registers), and this is only a lower bound.
+
+Exact values come from cases with no traffic or with fills held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 32 10
+
+   * - Run
+     - Drives
+     - Checks
+     - Cycles
+   * - ``+test=limits``
+     - MISS_PEAK read on every ring edge while the first 64 misses take ids, with
+       ``l2_req_ready`` high in a fifth of the cycles (62 reads, 6 steps)
+     - every read within the bounds, never falling and at most two above the L2 model's count,
+       at least 4 steps, 64 with the table full and 64 at the end of the run
+     - 9,410
+   * - ``+test=random`` (both seeds)
+     - 8% of the random ring operations read MISS_PEAK (16 reads in each run), and the unlisted
+       offsets that they read start at 0x34
+     - the bounds
+     - 27,066 and 46,292
+   * - ``+test=reset +verilator+rand+reset+2``
+     - MISS_PEAK on consecutive ring edges through each of the 20 resets, from before the reset
+       for the core reset alone. At each ring reset the read waits at the closed ring port ahead
+       of the CTRL write. Then, with no traffic, 24 misses at once, a core reset alone,
+       miss_limit 6 with 24 misses held, and a ring reset alone
+     - 0 after power-up. Through a core reset alone the value never falls up to the first ring
+       edge after the reset, which each of these resets reads. The read at the first open ring
+       edge after a ring reset reads 0. After a ring reset alone the reads show 0 until the
+       kept peak lands and never less than the L2 model's count at the reset. With no traffic
+       the peak before the core reset (24) is read until 0 appears and 0 from 10 ring cycles
+       after the reset, the peak is exactly 6 at miss_limit 6, and after the ring reset it
+       reads 0 and then 6. 731 reads in all
+     - 32,792
+   * - ``+test=reset_misses +verilator+rand+reset+2``
+     - MISS_PEAK as a seventh offset of the shadow reads through each reset of the snapshot
+       sweep
+     - 0 after power-up, and the counters' rules for each reset against the peak read before
+       it (4 in each trial)
+     - 101,244
+   * - ``+test=reset_ring_first +verilator+rand+reset+2``
+     - a MISS_PEAK read after power-up and after each traffic round, then the cases of
+       ``+test=reset`` with no traffic, at miss_limit 5
+     - the bounds, then as in ``+test=reset`` (28 before the core reset, exactly 5 at
+       miss_limit 5)
+     - 8,010
+   * - ``+test=registers``
+     - MISS_PEAK after reset and after writes of 0xFFFF_FFFF and 0x5A5A_000C, 32 misses held
+       with count_enable at 0, then CTRL written with miss_limit 8 and count_enable 1 while the
+       32 are outstanding, then the fills. Offset 0x38 replaces 0x30 in the unlisted offsets,
+       and 0x31 to 0x33 are read with the peak at 32
+     - 0 after reset and after the writes, the earlier peak (16) kept with counting off, 32 once
+       count_enable is set with the lower limit and still 32 after the fills, 0 at the unlisted
+       and unaligned offsets
+     - 8,667
+   * - ``+test=workload``
+     - MISS_PEAK read after the run
+     - 38, the reference model's figure for the sustained workload (the L2 model held at most 36
+       at once)
+     - 18,964
+
+Two runs change beyond their new reads. In ``+test=reset`` the packet that waits at the closed
+ring port through each ring reset is now the MISS_PEAK read, and the CTRL write behind it is
+taken at the next edge. In ``+test=reset_misses`` the read after power-up moves the later traffic
+against the ring clock, so the snapshot period is measured as 6 to 8 ring cycles and the sweep
+grows to 127 resets (107 core and 10 ring offsets). The other runs keep their cycle counts, so
+the 12 runs take 21,188 cycles more than with the bench of release 1.0 (5.4%), about 7 s in all
+on the RTL in sign-off's bench check.
+
+We saw each new check fail once on a hand-made copy of the patched RTL in the build folder, run
+through the 12 runs in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Copy of the RTL
+     - Runs that fail
+     - First error
+   * - ``miss_peak_q`` not cleared by a core reset
+     - ``+test=reset``, ``+test=reset_misses``, ``+test=reset_ring_first``
+     - MISS_PEAK reads 123 after power-up (the random start), above 0
+   * - ``shadow_peak_q`` not cleared by a ring reset
+     - ``+test=reset``, ``+test=reset_misses``, ``+test=reset_ring_first``
+     - MISS_PEAK reads 32 at the first open ring edge after a ring reset alone
+   * - the peak bits of the snapshot word clocked in every core cycle
+     - ``+test=reset``, ``+test=reset_misses``
+     - MISS_PEAK falls from 3 to 0 during a core reset alone (4 of the 7 in traffic and the one
+       with no traffic in ``+test=reset``, 20 core reset offsets of the sweep)
+   * - the peak updated with count_enable at 0
+     - ``+test=registers``
+     - MISS_PEAK reads 32 with counting off, expected 16
+   * - bit 7 of the read value set
+     - every run that reads MISS_PEAK
+     - bits 31 to 7 set
+
+On the ECO configuration sign-off's mutants caught 29 of 30, and the survivor is mutant 10, the
+lost reset of ``inv_req_q`` in the core control unit (line 108 of the patched file), which
+section Mutant survivors finds equivalent at the ports. None of
+the 30 mutants fell in the MISS_PEAK logic, so the copies above are what shows that its checks
+bite. Coverage stays at 100% of lines and branches. A torn snapshot word cannot appear in
+zero-delay simulation, where the whole word loads in one edge. The copy whose peak bits load in
+every cycle is caught only where a snapshot lands during a core reset, which the sweep of
+``+test=reset_misses`` does at every offset. Under random traffic the lower bound is loose by up
+to two, and exact values are checked only with no traffic or with fills held.
+
 Reset tests
 -----------
 
