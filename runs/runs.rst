@@ -377,3 +377,30 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0 at both levels; LVS pass
      - top 8,900.3 um2
      - ``m5_make_signoff.rst``
+   * - X1 to X3
+     - ECO of the top
+     - working copies of the ECO stage on the finished top of M5's commit
+     - ECO stage and sign-off: X1 failed detailed route (no access to new cells' pins) and
+       equiv (shared buffer moved), X2 failed parasitics (unescaped names), X3 passed every
+       physical check
+     - +26.8 (sign-off, X3)
+     - 
+     - +10.1 (sign-off, FF, X3)
+     - 0
+     - 0; LVS pass (X3)
+     - 
+     - ``x4_miss_peak_eco.rst``
+   * - X4
+     - ECO of the top
+     - d05cad7 on a working build
+     - ECO stage, sign-off of ``txc_top_miss_peak`` (all pass but levels and record, which
+       needed the slice's own run and the record rows), rule report, scan, four-state, flat
+       timing (+19 ps, skew 83 ps at SS), Vt mix, views and model check pass; the IR sum
+       failed for want of the slice's run
+     - +26.8 (sign-off)
+     - 
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0; LVS pass
+     - top 8,919.4 um2
+     - ``x4_miss_peak_eco.rst``

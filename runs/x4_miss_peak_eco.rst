@@ -91,6 +91,13 @@ rule report                      PASS                         PASS: 0 signal seg
 scan shift, four-state check     PASS                         PASS on 37 chains, 5,370 shifts
 ================================ ============================ ============================
 
+Sign-off of ``txc_top_miss_peak`` on X4 passed every check but two. levels failed because the
+slice had no sign-off run of its own in that build yet, and record had no rows. Without the
+slice's run the power check counted each slice by its Liberty alone (33.3 mW in all), so the IR
+sum, which needs each slice's power, failed too. After the slice's own run, a run with
+``--only levels,bench,size,placement,routing,power,slack,constrained,exceptions --record`` wrote
+the record rows (power 257.46 mW), and M6 signs off the ECO from a clean checkout.
+
 The flow's own finish report times ``scan_en`` into the ring's shadow registers, which only the
 flow does because it frees ``scan_en``. Sign-off holds ``scan_en`` at 0 in ``func`` and does not
 time that path, as in release 1.0.
