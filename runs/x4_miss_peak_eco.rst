@@ -69,8 +69,8 @@ All 534 are among the stage's touched and released nets. Of the 208 touched, 17 
 buffers' output nets, which the comparison counts as new, 2 are the supply nets, which keep
 their special wiring, and the other 189 were all routed again. Of the 360 released, 345 were
 routed again and 15 came back on the same wires. No net outside the stage's lists changed. The released nets are the only
-ones routed again for a reason other than the change itself, and the stage's report names each
-with the new cell whose pin it covered.
+ones routed again for a reason other than the change itself. The stage's report names each with
+the new cell whose pin it covered, and ``x4_miss_peak_released_nets.txt`` lists them from it.
 
 Figures
 -------
