@@ -424,7 +424,9 @@ Open items
 
 The block is signed off. Run M5, ``make signoff`` from a clean checkout, gave SIGNOFF PASS at
 ``txc_slice`` and at ``txc_top``, and every script of the project's own passed, and
-``signoff/pending`` is empty. Release 1.0 comes from it. The items below are what we know to be
+``signoff/pending`` is empty. Release 1.0 comes from it. Run M6 rebuilt release 1.0 and made
+the MISS_PEAK ECO, and gave SIGNOFF PASS on the ECO'd top as well, with every script of our own
+passing on it. Release 1.1 comes from M6. The items below are what we know to be
 weak or narrower than it looks.
 
 .. list-table::

@@ -404,3 +404,16 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0; LVS pass
      - top 8,919.4 um2
      - ``x4_miss_peak_eco.rst``
+   * - M6
+     - both and the ECO
+     - 65e77cf, clean checkout
+     - make signoff: SIGNOFF PASS at txc_slice, txc_top and txc_top_miss_peak, and every own
+       script passes on both tops (ECO'd top flat +19 ps, skew 83 ps at SS, model check 0
+       faults)
+     - slice +60.2, top +26.8, ECO'd top +26.8 (sign-off)
+     - 0
+     - slice +8.2, top +10.1, ECO'd top +10.1 (sign-off, FF)
+     - 0
+     - 0 at every level; LVS pass
+     - ECO'd top 8,919.4 um2
+     - ``m6_make_signoff.rst``
