@@ -7,7 +7,7 @@ come from the review of the first plan, S1 to S4 from the review of the fixed pl
 E6 from the review of the miss peak ECO of release 1.1, E6 found by its bench. Test
 names are the testbench's ``+test=`` runs, which *Verification* describes. The result names
 the run that gave it: bench runs pass within the sign-off of run M5 at both levels, and rows E1
-to E6 within the sign-off of the ECO's working build X4 (``runs/x4_miss_peak_eco.rst``).
+to E6 within the sign-off of the ECO in run M6 (``runs/m6_make_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +168,7 @@ to E6 within the sign-off of the ECO's working build X4 (``runs/x4_miss_peak_eco
        out trunk jogs below M6 after its route. nets_rerouted counts the new and changed nets,
        and the ECO's record names every other net that was routed again.
      - rule report on the ECO'd top, the [frozen] check and the ECO's goals
-     - pass: 0 trunk misses, 245 cells added, 83 removed (X4)
+     - pass: 0 trunk misses, 245 cells added, 83 removed (M6)
    * - E2
      - New snapshot bits hung on the nearest ungated ``core_clk`` leaf load every cycle. When
        the peak steps from 63 to 64 while the ring node lands the snapshot, the shadow can take
@@ -180,7 +180,7 @@ to E6 within the sign-off of the ECO's working build X4 (``runs/x4_miss_peak_eco
        ``core_clk`` leaf, the shadow from a ``ring_clk`` leaf.
      - sign-off equiv and rtl on the ECO'd top, ``test=limits`` reading 0x30 at every ring edge
        while the peak steps to 64
-     - pass (X4)
+     - pass (M6)
    * - E3
      - The bench already has the twelve runs that sign-off allows, so a thirteenth run for
        MISS_PEAK fails the design check.
@@ -188,7 +188,7 @@ to E6 within the sign-off of the ECO's working build X4 (``runs/x4_miss_peak_eco
      - The MISS_PEAK cases join ``limits``, ``reset``, ``registers``, ``reset_ring_first``,
        ``reset_misses``, ``random`` and ``workload``.
      - sign-off bench on the ECO configuration
-     - pass: 12 runs (X4)
+     - pass: 12 runs (M6)
    * - E4
      - The plan bounded the peak by the miss_limit in force while it grew. With 40 misses
        outstanding and count_enable 0, a write that sets count_enable to 1 and miss_limit to 8
@@ -197,7 +197,7 @@ to E6 within the sign-off of the ECO's working build X4 (``runs/x4_miss_peak_eco
      - The peak never exceeds 64, nor the largest miss_limit under which a miss has been
        allocated since the last core reset.
      - ``test=registers`` with count_enable and a lower limit written together
-     - pass (X4)
+     - pass (M6)
    * - E5
      - not a fault: a configuration under another name than the locked limits was expected to
        fail the lock check.
@@ -205,7 +205,7 @@ to E6 within the sign-off of the ECO's working build X4 (``runs/x4_miss_peak_eco
      - None needed. The ECO's configuration includes the locked ``txc_top`` limits and passes
        the lock check.
      - CI's lock check on the ECO configuration
-     - pass (X4)
+     - pass (M6)
    * - E6
      - The reference model allocated a miss id in every cycle in which the L2 took the
        previous request, with one output register. The plan's miss table allocates only when
@@ -216,4 +216,4 @@ to E6 within the sign-off of the ECO's working build X4 (``runs/x4_miss_peak_eco
      - The model follows the plan's miss table. Its workload figure is unchanged at 14.15
        texels per cycle at every fill depth, and its miss peak is 38.
      - ``test=workload``, MISS_PEAK against the reference model's peak
-     - pass: 38 (X4)
+     - pass: 38 (M6)
