@@ -204,8 +204,8 @@ to E6 within the sign-off of the ECO in run M6 (``runs/m6_make_signoff.rst``).
      - none
      - None needed. The ECO's configuration includes the locked ``txc_top`` limits and passes
        the lock check.
-     - CI's lock check on the ECO configuration
-     - pass (M6)
+     - the lock check on the ECO configuration in the development checkout
+     - pass (X4; a clean clone has no locked copy beside it and reads N/A, as in M6)
    * - E6
      - The reference model allocated a miss id in every cycle in which the L2 took the
        previous request, with one output register. The plan's miss table allocates only when
