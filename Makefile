@@ -9,6 +9,21 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 SYNTH_DIR := build/synth
 CI_DIR := build/ci
 
+# GRADES
+# Release 2.0 is built at the 1.15 GHz grade. Sign-off also judges the same
+# databases at the 1.06 GHz grade of release 1, under that grade's own
+# constraints and configurations. A grade's period is read from here.
+GRADE ?= 1150
+GRADES := 1150 1060
+GRADE_SUFFIX_1150 := _1150
+GRADE_SUFFIX_1060 :=
+PERIOD_NS_1150 := 0.869
+PERIOD_NS_1060 := 0.943
+# Arguments: level, mode, grade.
+grade_sdc = constraints/$(1)$(GRADE_SUFFIX_$(3)).$(2).sdc
+grade_config = $(1)$(GRADE_SUFFIX_$(2))
+PERIOD_NS := $(PERIOD_NS_$(GRADE))
+
 # CONTENT OF INPUTS
 # A target that lists its inputs in NAME.inputs depends on that file alone.
 # The file holds their checksums and is rewritten only when one changes, so
@@ -28,13 +43,12 @@ endef
 # The flow reads the synthesized netlists and the functional constraints.
 NETLIST_txc_slice := $(SYNTH_DIR)/txc_slice/synth.v
 NETLIST_txc_top := $(SYNTH_DIR)/txc_top/synth.v
-SDC_txc_slice := constraints/txc_slice.func.sdc
-SDC_txc_top := constraints/txc_top.func.sdc
+SDC_txc_slice := $(call grade_sdc,txc_slice,func,$(GRADE))
+SDC_txc_top := $(call grade_sdc,txc_top,func,$(GRADE))
 
 include tools/tools.mk
 include checks.mk
 include flow/flow.mk
-include eco/miss_peak/miss_peak.mk
 
 .PHONY: help synth-slice synth-top model test ci signoff
 
@@ -48,16 +62,16 @@ help:
 synth-slice: $(SYNTH_DIR)/txc_slice/synth.v
 synth-top: $(SYNTH_DIR)/txc_top/synth.v
 
-$(SYNTH_DIR)/txc_slice.inputs: $(SLICE_RTL) constraints/txc_slice.func.sdc tools/synth.tcl
+$(SYNTH_DIR)/txc_slice.inputs: $(SLICE_RTL) $(SDC_txc_slice) tools/synth.tcl
 $(SYNTH_DIR)/txc_slice/synth.v: $(SYNTH_DIR)/txc_slice.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTH) txc_slice $(@D) constraints/txc_slice.func.sdc $(SLICE_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH) txc_slice $(@D) $(SDC_txc_slice) $(SLICE_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/cells.txt
 
-$(SYNTH_DIR)/txc_top.inputs: $(TOP_RTL) constraints/txc_top.func.sdc tools/synth.tcl
+$(SYNTH_DIR)/txc_top.inputs: $(TOP_RTL) $(SDC_txc_top) tools/synth.tcl
 $(SYNTH_DIR)/txc_top/synth.v: $(SYNTH_DIR)/txc_top.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTH) txc_top $(@D) constraints/txc_top.func.sdc $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH) txc_top $(@D) $(SDC_txc_top) $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/cells.txt
 
 # PROTOCOL MODELS
@@ -66,7 +80,7 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Each step leaves a mark when it passes. A step whose inputs failed is not run, and counts as failed.
-CI_STEPS := tools design-slice design-top design-eco place-slice equivalence-slice early-slice early-top early-eco floorplan
+CI_STEPS := tools design-slice design-top design-slice-1150 design-top-1150 place-slice equivalence-slice early-slice early-top floorplan
 CI_FLOW := $(CI_DIR)/flow
 SLICE_PLACED_DEF := $(CI_FLOW)/txc_slice/place.def
 SLICE_PLACED_NETLIST := $(CI_FLOW)/txc_slice/place.v
@@ -94,18 +108,18 @@ ci-tools:
 	done
 	touch $(CI_DIR)/steps/tools
 
-ci-design-slice:
-	signoff run -j 4 signoff/txc_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/design_slice
-	touch $(CI_DIR)/steps/design-slice
+# The bench, its mutants and coverage run at both grades' periods, since the
+# bench takes its period from each configuration's design description.
+define ci_design
+ci-design-$(1)$(3):
+	signoff run -j 4 signoff/$(2).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/design_$(2)
+	touch $(CI_DIR)/steps/design-$(1)$(3)
+endef
 
-ci-design-top:
-	signoff run -j 4 signoff/txc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/design_top
-	touch $(CI_DIR)/steps/design-top
-
-# The ECO's bench runs on the patched copy of the sources.
-ci-design-eco: eco-sources
-	signoff run -j 4 signoff/txc_top_miss_peak.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/design_eco
-	touch $(CI_DIR)/steps/design-eco
+$(eval $(call ci_design,slice,txc_slice,))
+$(eval $(call ci_design,top,txc_top,))
+$(eval $(call ci_design,slice,txc_slice_1150,-1150))
+$(eval $(call ci_design,top,txc_top_1150,-1150))
 
 ci-place-slice: synth-slice
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW) flow-txc_slice-place
@@ -115,17 +129,14 @@ ci-equivalence-slice: ci-place-slice
 	$(EQUIVALENCE) txc_slice $(SLICE_PLACED_NETLIST) $(SYNTH_DIR)/txc_slice/stages $(CI_DIR)/equivalence_slice $(SLICE_RTL)
 	touch $(CI_DIR)/steps/equivalence-slice
 
+# The layout is built at the grade's constraints, so the early checks run at that grade.
 ci-early-slice: ci-place-slice
-	signoff run -j 4 signoff/txc_slice.toml --early $(SLICE_PLACED_DEF) --out $(CI_DIR)/early_slice
+	signoff run -j 4 signoff/$(call grade_config,txc_slice,$(GRADE)).toml --early $(SLICE_PLACED_DEF) --out $(CI_DIR)/early_slice
 	touch $(CI_DIR)/steps/early-slice
 
 ci-early-top: synth-top
-	signoff run -j 4 signoff/txc_top.toml --early $(SYNTH_DIR)/txc_top/synth.v --out $(CI_DIR)/early_top
+	signoff run -j 4 signoff/$(call grade_config,txc_top,$(GRADE)).toml --early $(SYNTH_DIR)/txc_top/synth.v --out $(CI_DIR)/early_top
 	touch $(CI_DIR)/steps/early-top
-
-ci-early-eco: eco-synth
-	signoff run -j 4 signoff/txc_top_miss_peak.toml --early $(ECO_SYNTH)/synth.v --out $(CI_DIR)/early_eco
-	touch $(CI_DIR)/steps/early-eco
 
 ci-floorplan: ci-place-slice synth-top
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW) flow-ci
@@ -136,9 +147,9 @@ ci-floorplan: ci-place-slice synth-top
 # the slice first, then the project's own scripts and the hand-off views.
 # A step that fails is listed, and the later steps still run where they can.
 SIGNOFF_DIR := build/signoff
-SIGNOFF_STEPS := flow-slice signoff-slice flow-top signoff-top rules-slice rules-top flat-timing \
-  vt-mix ir-sum scan-slice scan-top four-state-slice four-state-top floorplan views model-compare \
-  eco-flow eco-signoff eco-rules eco-flat-timing eco-vt-mix eco-ir-sum eco-scan eco-four-state eco-views eco-model-compare
+SIGNOFF_STEPS := flow-slice signoff-slice-1150 signoff-slice flow-top signoff-top-1150 signoff-top \
+  rules-slice rules-top flat-timing vt-mix ir-sum scan-slice scan-top four-state-slice four-state-top \
+  floorplan views model-compare
 SIGNOFF_CHECKS := CHECK_SLICE_NETLIST=build/flow/txc_slice/finish.v CHECK_TOP_NETLIST=build/flow/txc_top/finish.v
 
 signoff: synth-slice synth-top
@@ -154,10 +165,14 @@ signoff: synth-slice synth-top
 .PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff-flow-slice:
 	$(MAKE) --no-print-directory flow-txc_slice-finish flow-txc_slice-abstract
+signoff-signoff-slice-1150:
+	signoff run -j 8 signoff/txc_slice_1150.toml --out $(SIGNOFF_DIR)/txc_slice_1150
 signoff-signoff-slice:
 	signoff run -j 8 signoff/txc_slice.toml --out $(SIGNOFF_DIR)/txc_slice
 signoff-flow-top:
 	$(MAKE) --no-print-directory flow-txc_top-finish
+signoff-signoff-top-1150:
+	signoff run -j 4 signoff/txc_top_1150.toml --out $(SIGNOFF_DIR)/txc_top_1150
 signoff-signoff-top:
 	signoff run -j 4 signoff/txc_top.toml --out $(SIGNOFF_DIR)/txc_top
 signoff-rules-slice:
@@ -184,9 +199,3 @@ signoff-views:
 	$(MAKE) --no-print-directory $(addprefix views-,$(VIEW_LEVELS))
 signoff-model-compare:
 	$(MAKE) --no-print-directory check-model-compare
-
-# Release 1.1: the MISS_PEAK ECO on the finished top of release 1.0.
-signoff-eco-flow:
-	$(MAKE) --no-print-directory eco-flow
-$(addprefix signoff-,$(filter-out eco-flow,$(filter eco-%,$(SIGNOFF_STEPS)))): signoff-eco-%:
-	$(MAKE) --no-print-directory eco-$*

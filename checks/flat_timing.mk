@@ -5,14 +5,14 @@ endif
 # FLAT TIMING
 # A % in a SPEF path stands for the corner.
 FLAT_DIR := build/checks/flat_timing
-FLAT_TOP_OUT ?= build/signoff/txc_top
-FLAT_SLICE_OUT ?= build/signoff/txc_slice
+FLAT_TOP_OUT ?= build/signoff/$(call grade_config,txc_top,$(GRADE))
+FLAT_SLICE_OUT ?= build/signoff/$(call grade_config,txc_slice,$(GRADE))
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_OUT)/layout/final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_OUT)/parasitics/%.spef
 FLAT_SLICE_SPEF ?= $(FLAT_SLICE_OUT)/parasitics/%.spef
-FLAT_SDC_func ?= constraints/txc_top.func.sdc
-FLAT_SDC_shift ?= constraints/txc_top.shift.sdc
+FLAT_SDC_func ?= $(call grade_sdc,txc_top,func,$(GRADE))
+FLAT_SDC_shift ?= $(call grade_sdc,txc_top,shift,$(GRADE))
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_MACROS := fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64 fakeregfile_64x64

@@ -23,7 +23,7 @@ MODEL_SESSIONS := $(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNE
 # The views are written from the functional constraints without
 # set_driving_cell, and so are they timed here.
 define model_constraints
-grep -v '^[[:space:]]*set_driving_cell' constraints/$(1).func.sdc > $(MODEL_DIR)/$(1).views.sdc
+grep -v '^[[:space:]]*set_driving_cell' $(call grade_sdc,$(1),func,$(GRADE)) > $(MODEL_DIR)/$(1).views.sdc
 
 endef
 

@@ -1,14 +1,14 @@
 # VT MIX AND IR SUM
 # Both read what sign-off left at each level and build nothing.
-SIGNOFF_SLICE_OUT ?= build/signoff/txc_slice
-SIGNOFF_TOP_OUT ?= build/signoff/txc_top
+SIGNOFF_SLICE_OUT ?= build/signoff/$(call grade_config,txc_slice,$(GRADE))
+SIGNOFF_TOP_OUT ?= build/signoff/$(call grade_config,txc_top,$(GRADE))
 VT_SLICE_NETLIST ?= $(SIGNOFF_SLICE_OUT)/layout/final.v
 VT_TOP_NETLIST ?= $(SIGNOFF_TOP_OUT)/layout/final.v
 IR_SLICE_REPORT ?= $(SIGNOFF_SLICE_OUT)/report.json
 IR_TOP_REPORT ?= $(SIGNOFF_TOP_OUT)/report.json
 # The levels' shares of the drop are their locked limits.
-IR_SLICE_LIMITS := signoff/txc_slice.limits.toml
-IR_TOP_LIMITS := signoff/txc_top.limits.toml
+IR_SLICE_LIMITS := signoff/$(call grade_config,txc_slice,$(GRADE)).limits.toml
+IR_TOP_LIMITS := signoff/$(call grade_config,txc_top,$(GRADE)).limits.toml
 VT_DIR ?= build/checks/vt_mix
 IR_DIR ?= build/checks/ir_sum
 

@@ -198,11 +198,11 @@ endef
 
 .PHONY: flow-check flow-ci
 flow-check: $(FLOW_BUILD)/txc_slice/place.odb $(FLOW_BUILD)/txc_top/floorplan.odb $(wildcard $(FLOW_ROOT)/check/*.tcl) $(FLOW_ROOT)/txc_top/west_pins.txt \
-  $(FLOW_ROOT)/power/bump_map.py signoff/txc_top.toml
+  $(FLOW_ROOT)/power/bump_map.py signoff/txc_top.common.toml
 	$(call run_check,txc_slice,floorplan)
 	$(call run_check,txc_slice,place)
 	$(call run_check,txc_top,floorplan)
-	python3 $(FLOW_ROOT)/power/bump_map.py --check --def $(FLOW_BUILD)/txc_top/floorplan.def --toml signoff/txc_top.toml
+	python3 $(FLOW_ROOT)/power/bump_map.py --check --def $(FLOW_BUILD)/txc_top/floorplan.def --toml signoff/txc_top.common.toml
 
 flow-ci:
 	$(MAKE) --no-print-directory SLICE_VIEW_STAGE=place flow-txc_slice-place flow-check $(FLOW_BUILD)/txc_top/slice_tracks.rpt

@@ -63,7 +63,7 @@ $(POWER_BUILD)/$(1)/workload.vcd: $(POWER_BUILD)/$(1)/netlists.mark $(POWER_BENC
 	  -v $(POWER_BUILD)/$(1)/vcd/cells.v -f tests/power/$(1)_vcd.f $(POWER_BUILD)/$(1)/vcd/netlists/*.v \
 	  > $(POWER_BUILD)/$(1)/vcd/build.log 2>&1 || { tail -20 $(POWER_BUILD)/$(1)/vcd/build.log; exit 1; }
 	$(POWER_BUILD)/$(1)/vcd/obj/bench +verilator+seed+1 +verilator+rand+reset+2 +test=workload \
-	  +vcd_file=$(POWER_BUILD)/$(1)/vcd/workload.vcd \
+	  +period_ns=$(PERIOD_NS) +vcd_file=$(POWER_BUILD)/$(1)/vcd/workload.vcd \
 	  +vcd_start_quad=$(POWER_VCD_START_QUAD) +vcd_cycles=$(POWER_VCD_CYCLES) \
 	  > $(POWER_BUILD)/$(1)/vcd/run.log 2>&1 || { tail -20 $(POWER_BUILD)/$(1)/vcd/run.log; exit 1; }
 	awk -v cycles=$(POWER_VCD_CYCLES) -v level=$(1) -f tests/power/vcd_window.awk \
@@ -83,7 +83,7 @@ $(foreach level,txc_slice txc_top,$(eval $(call power_vcd,$(level))))
 # The top takes each slice's power from the slice's own analysis.
 POWER_SLICE_TABLE := $(POWER_BUILD)/txc_slice/power.tsv
 POWER_IR_INPUTS_txc_slice :=
-POWER_IR_INPUTS_txc_top := $(POWER_SLICE_TABLE) signoff/txc_top.toml
+POWER_IR_INPUTS_txc_top := $(POWER_SLICE_TABLE) signoff/txc_top.common.toml
 
 # Arguments: level.
 define power_ir
@@ -99,7 +99,7 @@ $(POWER_BUILD)/$(1)/ir.rpt: $(POWER_BUILD)/$(1)/layout.mark $(POWER_BUILD)/$(1)/
 	  || { grep -E '^(IR|POWER)|Error' $(POWER_BUILD)/$(1)/ir.log | tail -20; exit 1; }
 	IR_BLOCK=$(1) IR_DEF=$(FLOW_BUILD)/$(1)/finish.def IR_DIR=$(POWER_BUILD)/$(1) \
 	  IR_POWER=$(POWER_BUILD)/$(1)/instances.tsv SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
-	  IR_SOURCES=signoff/txc_top.toml IR_SHORT_LAYERS="$(IR_SHORT_LAYERS)" \
+	  IR_SOURCES=signoff/txc_top.common.toml IR_SHORT_LAYERS="$(IR_SHORT_LAYERS)" \
 	  openroad -no_init -no_splash -exit flow/power/ir_grid.tcl > $(POWER_BUILD)/$(1)/ir_grid.log 2>&1 \
 	  || { grep -E '^(IR|POWER)|Error' $(POWER_BUILD)/$(1)/ir_grid.log | tail -20; exit 1; }
 	grep -h -E '^(IR|POWER) ' $(POWER_BUILD)/$(1)/ir.log $(POWER_BUILD)/$(1)/ir_grid.log > $$@.part

@@ -121,16 +121,16 @@ endef
 
 # Arguments: level, mode.
 define mode_constraints
-$(VIEWS_WORK)/$(1)/$(1).$(2).sdc.inputs: constraints/$(1).$(2).sdc $(call view_sdc_inputs,$(1)) \
+$(VIEWS_WORK)/$(1)/$(1).$(2).sdc.inputs: $(call grade_sdc,$(1),$(2),$(GRADE)) $(call view_sdc_inputs,$(1)) \
   $(call view_block_libs,$(1),$(VIEW_TIMED_CORNERS))
 $(VIEWS_DIR)/$(1)/$(1).$(2).sdc: $(VIEWS_WORK)/$(1)/$(1).$(2).sdc.inputs
-	$$(call view_sdc_run,$(1),sdc_$(2),$(VIEW_TIMED_CORNERS),VIEW_SDC_ROLE=write VIEW_SDC=constraints/$(1).$(2).sdc VIEW_SDC_OUT=$$@)
+	$$(call view_sdc_run,$(1),sdc_$(2),$(VIEW_TIMED_CORNERS),VIEW_SDC_ROLE=write VIEW_SDC=$(call grade_sdc,$(1),$(2),$(GRADE)) VIEW_SDC_OUT=$$@)
 
-$(VIEWS_WORK)/$(1)/$(2)_%.project.inputs: constraints/$(1).$(2).sdc $(call view_sdc_inputs,$(1)) \
+$(VIEWS_WORK)/$(1)/$(2)_%.project.inputs: $(call grade_sdc,$(1),$(2),$(GRADE)) $(call view_sdc_inputs,$(1)) \
   $(call view_block_libs,$(1),%) content-force
 	$$(content_sums)
 $(VIEWS_WORK)/$(1)/$(2)_%.project.times: $(VIEWS_WORK)/$(1)/$(2)_%.project.inputs
-	$$(call view_sdc_run,$(1),$(2)_$$*.project,$$*,VIEW_SDC_ROLE=project VIEW_SDC=constraints/$(1).$(2).sdc VIEW_TIMES=$$@)
+	$$(call view_sdc_run,$(1),$(2)_$$*.project,$$*,VIEW_SDC_ROLE=project VIEW_SDC=$(call grade_sdc,$(1),$(2),$(GRADE)) VIEW_TIMES=$$@)
 
 $(VIEWS_WORK)/$(1)/$(2)_%.handoff.inputs: $(VIEWS_DIR)/$(1)/$(1).$(2).sdc $(call view_sdc_inputs,$(1)) \
   $(call view_block_libs,$(1),%) content-force

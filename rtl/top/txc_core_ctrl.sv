@@ -14,10 +14,11 @@ module txc_core_ctrl
   output logic         cfg_pull,
   input  logic         snap_req,
   output logic         snap_ack,
-  output logic [257:0] snap_data,
+  output logic [264:0] snap_data,
 
   // CONFIGURATION
   output logic [6:0]   miss_limit,
+  input  logic [6:0]   miss_outstanding,
   output logic         config_loaded,
   output logic         hold,
 
@@ -81,7 +82,8 @@ module txc_core_ctrl
   logic [3:0]  slice_idle_q;
   logic [COUNTERS-1:0][2:0]  increment;
   logic [COUNTERS-1:0][31:0] counter_q;
-  logic [257:0] snap_data_q;
+  logic [6:0]   miss_peak_q;
+  logic [264:0] snap_data_q;
   logic         snap_clk;
 
   // SYNCHRONIZERS
@@ -205,6 +207,15 @@ module txc_core_ctrl
     end
   end
 
+  // MISS PEAK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_peak_q <= '0;
+    end else if (count_enable_q && miss_outstanding > miss_peak_q) begin
+      miss_peak_q <= miss_outstanding;
+    end
+  end
+
   // SNAPSHOT HANDSHAKE
   // Reset holds the acknowledge low while the ring's request may be high, so
   // the copy is also held off in reset. The word then stays as the ring node
@@ -227,7 +238,7 @@ module txc_core_ctrl
   );
 
   always_ff @(posedge snap_clk) begin
-    snap_data_q <= {inv_done_q, port_en, counter_q};
+    snap_data_q <= {miss_peak_q, inv_done_q, port_en, counter_q};
   end
 
   assign snap_ack  = snap_ack_q;

@@ -29,6 +29,7 @@ module txc_miss_table
   output logic [63:0]           lookup_data,
 
   // STATUS
+  output logic [6:0]            outstanding,
   output logic                  idle
 );
 
@@ -255,6 +256,7 @@ module txc_miss_table
   assign l2_req_line  = out_q.line;
   assign l2_req_id    = out_q.id;
 
+  assign outstanding = outstanding_q;
   assign idle = !(|in_valid_q) & (occupancy_q == '0) & (outstanding_q == 7'd0) & !out_valid_q & !stage_valid_q;
 
 endmodule

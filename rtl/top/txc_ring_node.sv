@@ -27,7 +27,7 @@ module txc_ring_node
   input  logic                   cfg_pull,
   output logic                   snap_req,
   input  logic                   snap_ack,
-  input  logic [257:0]           snap_data
+  input  logic [264:0]           snap_data
 );
 
   localparam int COUNTERS = 8;
@@ -77,6 +77,7 @@ module txc_ring_node
   logic [COUNTERS-1:0][31:0] shadow_counter_q;
   logic       shadow_ready_q;
   logic       shadow_inv_done_q;
+  logic [6:0] shadow_peak_q;
   logic       config_current;
 
   // CONFIGURATION TRANSFER
@@ -137,6 +138,7 @@ module txc_ring_node
       8'h24:   read_value = shadow_counter_q[5];
       8'h28:   read_value = shadow_counter_q[6];
       8'h2C:   read_value = shadow_counter_q[7];
+      8'h30:   read_value = {25'd0, shadow_peak_q};
       default: read_value = '0;
     endcase
   end
@@ -295,6 +297,7 @@ module txc_ring_node
       shadow_counter_q  <= '0;
       shadow_ready_q    <= 1'b0;
       shadow_inv_done_q <= 1'b0;
+      shadow_peak_q     <= '0;
     end else begin
       if (!snap_req_q && !snap_ack_sync) begin
         snap_req_q   <= 1'b1;
@@ -305,6 +308,7 @@ module txc_ring_node
         shadow_counter_q  <= snap_data[255:0];
         shadow_ready_q    <= snap_data[256];
         shadow_inv_done_q <= snap_data[257];
+        shadow_peak_q     <= snap_data[264:258];
       end
       if (cfg_load) begin
         snap_clean_q <= 1'b0;

@@ -120,7 +120,8 @@ module txc_top (
   logic             cfg_pull;
   logic             snap_req;
   logic             snap_ack;
-  logic [257:0]     snap_data;
+  logic [264:0]     snap_data;
+  logic [6:0]       miss_outstanding;
 
   // RESET
   txc_reset #(
@@ -181,6 +182,7 @@ module txc_top (
     .lookup_valid      (lookup_valid),
     .lookup_first      (lookup_first),
     .lookup_data       (lookup_data),
+    .outstanding       (miss_outstanding),
     .idle              (miss_idle)
   );
 
@@ -247,6 +249,7 @@ module txc_top (
     .snap_ack             (snap_ack),
     .snap_data            (snap_data),
     .miss_limit           (miss_limit),
+    .miss_outstanding     (miss_outstanding),
     .config_loaded        (config_loaded),
     .hold                 (hold),
     .slice_evt_hit        (slice_evt_hit),

@@ -1,23 +1,23 @@
 {
   "top": "txc_top",
   "files": [
-    "build/eco/miss_peak/src/rtl/common/txc_pkg.sv",
-    "build/eco/miss_peak/src/rtl/common/txc_bank_ram.sv",
-    "build/eco/miss_peak/src/rtl/common/txc_clock_gate.sv",
-    "build/eco/miss_peak/src/rtl/common/txc_fifo_ram.sv",
-    "build/eco/miss_peak/src/rtl/common/txc_miss_ram.sv",
-    "build/eco/miss_peak/src/rtl/common/txc_reset_sync.sv",
-    "build/eco/miss_peak/src/rtl/common/txc_sync.sv",
-    "build/eco/miss_peak/src/rtl/common/txc_tag_ram.sv",
-    "build/eco/miss_peak/src/rtl/top/*.sv",
-    "build/eco/miss_peak/src/rtl/slice/*.sv"
+    "rtl/common/txc_pkg.sv",
+    "rtl/common/txc_bank_ram.sv",
+    "rtl/common/txc_clock_gate.sv",
+    "rtl/common/txc_fifo_ram.sv",
+    "rtl/common/txc_miss_ram.sv",
+    "rtl/common/txc_reset_sync.sv",
+    "rtl/common/txc_sync.sv",
+    "rtl/common/txc_tag_ram.sv",
+    "rtl/top/*.sv",
+    "rtl/slice/*.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.869,
+      "target_ns": 0.869
     },
     {
       "port": "ring_clk",
@@ -61,13 +61,13 @@
   "bench": {
     "top": "txc_tb",
     "files": [
-      "build/eco/miss_peak/src/tb/txc_tb_pkg.sv",
-      "build/eco/miss_peak/src/tb/txc_l2_model.sv",
-      "build/eco/miss_peak/src/tb/txc_ring_master.sv",
-      "build/eco/miss_peak/src/tb/txc_request_driver.sv",
-      "build/eco/miss_peak/src/tb/txc_scoreboard.sv",
-      "build/eco/miss_peak/src/tb/txc_port_monitor.sv",
-      "build/eco/miss_peak/src/tb/txc_tb.sv"
+      "tb/txc_tb_pkg.sv",
+      "tb/txc_l2_model.sv",
+      "tb/txc_ring_master.sv",
+      "tb/txc_request_driver.sv",
+      "tb/txc_scoreboard.sv",
+      "tb/txc_port_monitor.sv",
+      "tb/txc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -79,7 +79,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset +verilator+rand+reset+2",
-      "+test=reset_transfer",
+      "+test=reset_transfer +ring_offsets=11",
       "+test=reset_misses +verilator+rand+reset+2",
       "+test=reset_ring_first +verilator+rand+reset+2",
       "+test=invalidate",
@@ -89,13 +89,13 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/miss_peak/src/model/throughput.py",
+  "model": "model/throughput.py",
   "platform": "asap7",
   "flow": {
     "config": "flow/txc_top/setup.tcl",
     "sdc": [
-      "constraints/txc_top.func.sdc",
-      "constraints/txc_top.shift.sdc"
+      "constraints/txc_top_1150.func.sdc",
+      "constraints/txc_top_1150.shift.sdc"
     ]
   },
   "goal": {

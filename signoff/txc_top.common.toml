@@ -1,155 +1,7 @@
-include = "signoff/txc_top.limits.toml"
-design = "designs/txc_top_miss_peak.json"
-
-# Release 1.1: the routed top of release 1.0 with the MISS_PEAK change made
-# on it as an ECO, and the slice of release 1.0.
 [files]
-synth = "build/eco/miss_peak/synth/synth.v"
-def = "build/eco/miss_peak/flow/txc_top/finish.def"
-gds = "build/eco/miss_peak/flow/txc_top/finish.gds"
-
-# FROZEN
-# BEGIN FROZEN TABLE
-# Written by eco/miss_peak/frozen.py from the ECO stage's report.
-[frozen]
-start = "build/flow/txc_top/finish.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "removed: the gates of the old read cones of the ring node's output registers, head_q and spare_q bits 6 to 0, which the ECO replaces; added sinks: the 21 new registers, each on a leaf of the clock that drives it in the synthesized netlist"
-except = [
-  "_45257_",
-  "_45269_",
-  "_45279_",
-  "_45288_",
-  "_45298_",
-  "_45308_",
-  "_45321_",
-  "_46358_",
-  "_46359_",
-  "_46360_",
-  "_46361_",
-  "_46362_",
-  "_46363_",
-  "_45318_",
-  "_45256_",
-  "_45264_",
-  "_45268_",
-  "_45278_",
-  "_45287_",
-  "_45294_",
-  "_45297_",
-  "_45304_",
-  "_45307_",
-  "_45320_",
-  "_45255_",
-  "_45267_",
-  "_45276_",
-  "_45285_",
-  "_45296_",
-  "_45306_",
-  "_45277_",
-  "_45286_",
-  "_45319_",
-  "_45250_",
-  "_45254_",
-  "_45243_",
-  "_45266_",
-  "_45271_",
-  "_45275_",
-  "_45270_",
-  "_45283_",
-  "_45284_",
-  "_45280_",
-  "_45295_",
-  "_45305_",
-  "_45314_",
-  "_45252_",
-  "_45249_",
-  "_45253_",
-  "rebuffer8100",
-  "_45272_",
-  "_45274_",
-  "_45281_",
-  "_45282_",
-  "rebuffer8101",
-  "_45303_",
-  "_45312_",
-  "_45313_",
-  "_45309_",
-  "_45248_",
-  "_45262_",
-  "_45273_",
-  "rebuffer534",
-  "_45293_",
-  "_45299_",
-  "_45300_",
-  "_45301_",
-  "_45302_",
-  "_45311_",
-  "_45310_",
-  "_45258_",
-  "_45259_",
-  "_45260_",
-  "_45261_",
-  "rebuffer533",
-  "_45289_",
-  "_45290_",
-  "_45291_",
-  "_45292_",
-  "_45245_",
-  "rebuffer535",
-  "rebuffer536",
-  "_45246_",
-  "u_core_ctrl.miss_peak_q[0]$_DFFE_PP_",
-  "u_core_ctrl.miss_peak_q[1]$_DFFE_PP_",
-  "u_core_ctrl.miss_peak_q[2]$_DFFE_PP_",
-  "u_core_ctrl.miss_peak_q[3]$_DFFE_PP_",
-  "u_core_ctrl.miss_peak_q[4]$_DFFE_PP_",
-  "u_core_ctrl.miss_peak_q[5]$_DFFE_PP_",
-  "u_core_ctrl.miss_peak_q[6]$_DFFE_PP_",
-  "u_core_ctrl.snap_data_q[258]$_DFF_P_",
-  "u_core_ctrl.snap_data_q[259]$_DFF_P_",
-  "u_core_ctrl.snap_data_q[260]$_DFF_P_",
-  "u_core_ctrl.snap_data_q[261]$_DFF_P_",
-  "u_core_ctrl.snap_data_q[262]$_DFF_P_",
-  "u_core_ctrl.snap_data_q[263]$_DFF_P_",
-  "u_core_ctrl.snap_data_q[264]$_DFF_P_",
-  "u_ring_node.shadow_peak_q[0]$_DFFE_PP_",
-  "u_ring_node.shadow_peak_q[1]$_DFFE_PP_",
-  "u_ring_node.shadow_peak_q[2]$_DFFE_PP_",
-  "u_ring_node.shadow_peak_q[3]$_DFFE_PP_",
-  "u_ring_node.shadow_peak_q[4]$_DFFE_PP_",
-  "u_ring_node.shadow_peak_q[5]$_DFFE_PP_",
-  "u_ring_node.shadow_peak_q[6]$_DFFE_PP_",
-]
-# END FROZEN TABLE
-
-[[mode]]
-name = "func"
-sdc = ["constraints/txc_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/txc_top.shift.sdc"]
-
-# ECO GOALS
-# What the changed cones need, as the ECO's record derives it. Added: 21
-# registers and the 207 cells of the new and changed registers' cones, with
-# a tenth more for repair of the new nets. Removed: the 83 gates of the old
-# cones of the 14 changed registers. Routed again: the 228 nets of the
-# cones and the registers' outputs, the start nets whose pins the change
-# moves (boundary pins, clock leaves, scan enables and links, the inputs of
-# removed gates), and the start nets whose M2 wires cover a new cell's pins.
-[[goal]]
-figure = "cells_added"
-max = 251
-
-[[goal]]
-figure = "cells_removed"
-max = 83
-
-[[goal]]
-figure = "nets_rerouted"
-max = 900
+synth = "build/synth/txc_top/synth.v"
+def = "build/flow/txc_top/finish.def"
+gds = "build/flow/txc_top/finish.gds"
 
 # MACROS
 [[macro]]
@@ -167,12 +19,6 @@ model = ["rtl/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "txc_slice"
-lef = "build/flow/txc_slice/abstract/txc_slice.lef"
-gds = "build/flow/txc_slice/finish.gds"
-lib = { slow = "build/flow/txc_slice/abstract/txc_slice_slow.lib", typical = "build/flow/txc_slice/abstract/txc_slice_typical.lib", fast = "build/flow/txc_slice/abstract/txc_slice_fast.lib" }
 
 # SCAN
 [[inserted]]

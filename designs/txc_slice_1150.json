@@ -1,0 +1,95 @@
+{
+  "top": "txc_slice",
+  "files": [
+    "rtl/common/txc_pkg.sv",
+    "rtl/common/txc_bank_ram.sv",
+    "rtl/common/txc_clock_gate.sv",
+    "rtl/common/txc_fifo_ram.sv",
+    "rtl/common/txc_miss_ram.sv",
+    "rtl/common/txc_reset_sync.sv",
+    "rtl/common/txc_sync.sv",
+    "rtl/common/txc_tag_ram.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.869,
+      "target_ns": 0.869
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "macros": [
+    {
+      "name": "fakeregfile_64x64",
+      "model": "rtl/models/fakeregfile_64x64.v"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "rtl/models/fakeregfile_128x64.v"
+    },
+    {
+      "name": "fakeregfile_32x46",
+      "model": "rtl/models/fakeregfile_32x46.v"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "rtl/models/fakeram_256x64.v"
+    }
+  ],
+  "bench": {
+    "top": "txc_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "tb/txc_tb_pkg.sv",
+      "tb/txc_l2_model.sv",
+      "tb/txc_ring_master.sv",
+      "tb/txc_request_driver.sv",
+      "tb/txc_scoreboard.sv",
+      "tb/txc_port_monitor.sv",
+      "tb/txc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=directed",
+      "+test=limits",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset +verilator+rand+reset+2",
+      "+test=reset_transfer +ring_offsets=11",
+      "+test=reset_misses +verilator+rand+reset+2",
+      "+test=reset_ring_first +verilator+rand+reset+2",
+      "+test=invalidate",
+      "+test=registers",
+      "+test=victims",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/throughput.py",
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/txc_slice/setup.tcl",
+    "sdc": [
+      "constraints/txc_slice_1150.func.sdc",
+      "constraints/txc_slice_1150.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_texels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,18 @@
+include = ["signoff/txc_top_1150.limits.toml", "signoff/txc_top.common.toml"]
+design = "designs/txc_top_1150.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txc_top_1150.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txc_top_1150.shift.sdc"]
+
+# The slice counts with its sign-off run at the same grade, on the same GDS.
+[[macro]]
+name = "txc_slice"
+lef = "build/flow/txc_slice/abstract/txc_slice.lef"
+gds = "build/flow/txc_slice/finish.gds"
+lib = { slow = "build/flow/txc_slice/abstract/txc_slice_slow.lib", typical = "build/flow/txc_slice/abstract/txc_slice_typical.lib", fast = "build/flow/txc_slice/abstract/txc_slice_fast.lib" }
+report = "build/signoff/txc_slice_1150/report.json"
