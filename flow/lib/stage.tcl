@@ -11,7 +11,13 @@ proc stage_save {stage} {
   write_verilog [file join $::build_dir $stage.v]
 }
 
+# The report and the stage's slack line hold scan_en at 0, as sign-off
+# times the functional mode. The flow frees scan_en for repair, which
+# times the scan enable tree at the functional period, so that class gets
+# a line of its own.
 proc stage_timing_report {stage} {
+  set scan_free [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  set_case_analysis 0 [get_ports scan_en]
   set path [file join $::build_dir $stage.timing.rpt]
   report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end -digits 1 > $path
   report_checks -path_delay max -sort_by_slack -fields {slew cap fanout} -digits 1 >> $path
@@ -22,6 +28,10 @@ proc stage_timing_report {stage} {
   report_design_area >> $path
   puts "STAGE $stage worst slack [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]]\
     hold worst slack [format %.1f [sta::worst_slack -min]] tns [format %.1f [sta::total_negative_slack -min]]"
+  unset_case_analysis [get_ports scan_en]
+  lassign $scan_free setup setup_tns hold hold_tns
+  puts "STAGE $stage with scan_en free worst slack [format %.1f $setup] tns [format %.1f $setup_tns]\
+    hold worst slack [format %.1f $hold] tns [format %.1f $hold_tns]"
 }
 
 # UTILIZATION
