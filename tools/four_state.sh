@@ -7,7 +7,7 @@ fail() {
 }
 
 usage() {
-  echo "usage: $0 LEVEL WORK rtl [FILE_LIST] | $0 LEVEL WORK netlist NETLIST..." >&2
+  echo "usage: $0 LEVEL WORK rtl [FILE_LIST] [+PLUSARG...] | $0 LEVEL WORK netlist NETLIST... [+PLUSARG...]" >&2
   exit 1
 }
 
@@ -16,15 +16,22 @@ work=${2:-}
 mode=${3:-}
 [[ -n $level && -n $work && -n $mode ]] || usage
 shift 3
+
+# Words that start with + go to the bench as plusargs, the rest are files.
+arguments=()
+plusargs=()
+for argument in "$@"; do
+  if [[ $argument == +* ]]; then
+    plusargs+=("$argument")
+  else
+    arguments+=("$(realpath -m "$argument")")
+  fi
+done
 case $mode in
-  rtl) [[ $# -le 1 ]] || usage ;;
-  netlist) [[ $# -ge 1 ]] || usage ;;
+  rtl) [[ ${#arguments[@]} -le 1 ]] || usage ;;
+  netlist) [[ ${#arguments[@]} -ge 1 ]] || usage ;;
   *) usage ;;
 esac
-arguments=()
-for argument in "$@"; do
-  arguments+=("$(realpath -m "$argument")")
-done
 work=$(realpath -m "$work")
 cd "$(dirname "$0")/.."
 
@@ -61,6 +68,7 @@ done
 
 mkdir -p "$work"
 rm -f "$work"/simulation.log "$work"/result.txt
+echo "RESET plusargs ${plusargs[*]:-none}"
 
 # NETLIST COPIES
 # The flow may rewrite a netlist while this runs, so the simulation reads a
@@ -86,7 +94,7 @@ python3 tests/scan/cell_models.py --kit "$kit" --out "$work/cells/derived.v" "${
 # Four states and no initial values, so every flop starts unknown.
 status=0
 timeout "$wall" "$simulator" sim -f "$work/cells/derived.f" -f "$sources" "${netlists[@]}" \
-  --top "${level}_reset_tb" --seed 1 --threads "$threads" -nospecify \
+  --top "${level}_reset_tb" --seed 1 --threads "$threads" -nospecify "${plusargs[@]}" \
   > "$work/simulation.log" 2>&1 || status=$?
 [[ $status -eq 0 || $status -eq 1 ]] || { tail -20 "$work/simulation.log" >&2; fail "simulator exited with $status"; }
 
