@@ -6,16 +6,15 @@ module txc_slice_reset_tb;
   localparam int RUN_CYCLES   = 400;  // after release
   localparam int ACTED_EDGE   = 2;    // pin registered at edge 1, units reset at edge 2
   localparam int OUTPUTS      = 10;
-  localparam real RESET_NS    = RESET_CYCLES * 0.943;
 
   // CLOCK
-  // 943 ps, high 471 ps and low 472 ps on the 1 ps grid.
-  logic core_clk = 1'b0;
+  logic core_clk;
+  real  core_period;
 
-  always begin
-    #0.472 core_clk = 1'b1;
-    #0.471 core_clk = 1'b0;
-  end
+  txc_reset_clock u_core_clock (
+    .clk    (core_clk),
+    .period (core_period)
+  );
 
   // RESET
   logic core_rst_n;
@@ -130,15 +129,17 @@ module txc_slice_reset_tb;
   initial begin
     int  total;
     real fall;
+    real reset_ns;
     core_rst_n = 1'bx;
     #0.1 core_rst_n = 1'b0;
     fall = $realtime;
+    reset_ns = RESET_CYCLES * core_period;
     #0.1;
     for (int i = 0; i < OUTPUTS; i++)
       unknown_at_start += $isunknown(control(i));
     wait (edges >= RESET_CYCLES);
-    if ($realtime < fall + RESET_NS)
-      #(fall + RESET_NS - $realtime);
+    if ($realtime < fall + reset_ns)
+      #(fall + reset_ns - $realtime);
     core_rst_n = 1'b1;
     $display("RESET core_rst_n low for %0.3f ns, released after E%0d", $realtime - fall, edges);
     repeat (RUN_CYCLES) @(posedge core_clk);

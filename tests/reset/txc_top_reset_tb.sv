@@ -8,20 +8,18 @@ module txc_top_reset_tb;
   localparam int RING_RESET_CORE_CYCLES = 64;   // and core cycles
   localparam int RUN_CYCLES             = 400;  // core cycles after the later release
   localparam int OUTPUTS                = 9;
-  localparam real CORE_PERIOD           = 0.943;
   localparam real RING_PERIOD           = 10.0;
-  localparam real CORE_RESET_NS         = 64 * CORE_PERIOD;  // longer than 4 ring cycles
-  localparam real RING_RESET_NS         = 8 * RING_PERIOD;   // longer than 64 core cycles
 
   // CLOCKS
-  // core_clk at 943 ps; ring_clk at 10 ns with its own phase.
-  logic core_clk = 1'b0;
+  // core_clk at the period of +period_ns, ring_clk at 10 ns with its own phase.
+  logic core_clk;
   logic ring_clk = 1'b0;
+  real  core_period;
 
-  always begin
-    #0.472 core_clk = 1'b1;
-    #0.471 core_clk = 1'b0;
-  end
+  txc_reset_clock u_core_clock (
+    .clk    (core_clk),
+    .period (core_period)
+  );
 
   initial begin
     #3.1;
@@ -169,27 +167,38 @@ module txc_top_reset_tb;
   initial begin
     int  total;
     real fall;
+    real core_reset_ns;
+    real ring_reset_ns;
     core_rst_n = 1'bx;
     ring_rst_n = 1'bx;
     #0.1;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     fall = $realtime;
+
+    // Each minimum time is the longer of its two cycle counts.
+    core_reset_ns = CORE_RESET_CYCLES * core_period;
+    if (core_reset_ns < CORE_RESET_RING_CYCLES * RING_PERIOD)
+      core_reset_ns = CORE_RESET_RING_CYCLES * RING_PERIOD;
+    ring_reset_ns = RING_RESET_CYCLES * RING_PERIOD;
+    if (ring_reset_ns < RING_RESET_CORE_CYCLES * core_period)
+      ring_reset_ns = RING_RESET_CORE_CYCLES * core_period;
+
     #0.1;
     for (int i = 0; i < OUTPUTS; i++)
       unknown_at_start += $isunknown(control(i));
     fork
       begin
         wait (core_edges >= CORE_RESET_CYCLES && ring_edges >= CORE_RESET_RING_CYCLES);
-        if ($realtime < fall + CORE_RESET_NS)
-          #(fall + CORE_RESET_NS - $realtime);
+        if ($realtime < fall + core_reset_ns)
+          #(fall + core_reset_ns - $realtime);
         core_rst_n = 1'b1;
         $display("RESET core_rst_n low for %0.3f ns, released after E%0d and H%0d", $realtime - fall, core_edges, ring_edges);
       end
       begin
         wait (ring_edges >= RING_RESET_CYCLES && core_edges >= RING_RESET_CORE_CYCLES);
-        if ($realtime < fall + RING_RESET_NS)
-          #(fall + RING_RESET_NS - $realtime);
+        if ($realtime < fall + ring_reset_ns)
+          #(fall + ring_reset_ns - $realtime);
         ring_rst_n = 1'b1;
         $display("RESET ring_rst_n low for %0.3f ns, released after H%0d and E%0d", $realtime - fall, ring_edges, core_edges);
       end
