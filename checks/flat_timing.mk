@@ -19,6 +19,10 @@ FLAT_MACROS := fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64 fakeregfile_6
 FLAT_PLATFORM_DIR ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 FLAT_THREADS := 4
 FLAT_TIME_LIMIT := 1800
+# Mean core_clk insertion in func that the chip's tree is balanced to, in ps
+FLAT_MEAN_INSERTION_SS := 355
+FLAT_MEAN_INSERTION_FF := 212
+FLAT_MEAN_TOLERANCE := 10
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
 # One router session for each mode and corner, so that no two corners share
@@ -30,6 +34,7 @@ define flat_session
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  FLAT_TOP_SPEF=$(subst %,$(2),$(FLAT_TOP_SPEF)) FLAT_SLICE_SPEF=$(subst %,$(2),$(FLAT_SLICE_SPEF)) \
 	  FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_MACROS="$(FLAT_MACROS)" \
+	  FLAT_MEAN_INSERTION=$(FLAT_MEAN_INSERTION_$(2)) FLAT_MEAN_TOLERANCE=$(FLAT_MEAN_TOLERANCE) \
 	  timeout $(FLAT_TIME_LIMIT) $(PNR) -threads $(FLAT_THREADS) checks/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
 	  echo $$? > $(FLAT_DIR)/$(1)_$(2).status; \
 	  grep '^FLAT ' $(FLAT_DIR)/$(1)_$(2).log || echo "FLAT $(1) $(2) error no result FAIL"

@@ -97,6 +97,19 @@ if {[catch {
   }
   note inputs $top_netlist $slice_netlist $top_spef $slice_spef $sdc
 
+  # INSERTION TARGET
+  # The chip's tree is balanced to the functional clock, so only func is judged.
+  if {$mode eq "func"} {
+    foreach name {FLAT_MEAN_INSERTION FLAT_MEAN_TOLERANCE} {
+      set value [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+      if {![regexp {^[0-9]+(\.[0-9]+)?$} $value]} {
+        error "$name is '$value', not a figure in ps"
+      }
+    }
+    set insertion_target [expr {$::env(FLAT_MEAN_INSERTION) * 1e-12}]
+    set insertion_tolerance [expr {$::env(FLAT_MEAN_TOLERANCE) * 1e-12}]
+  }
+
   # LIBRARIES
   source flow/lib/kit.tcl
   kit_read_libraries $corner $::env(FLAT_MACROS)
@@ -315,6 +328,22 @@ if {[catch {
   set earliest [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
   set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0]
   note core_skew_pins $earliest $latest
+
+  # CORE CLOCK INSERTION
+  # Mean over the pins of the skew
+  set pin_count [dict size $arrivals]
+  if {!$pin_count} {
+    error "no core_clk clock pin for the mean insertion"
+  }
+  set mean [expr {[::tcl::mathop::+ {*}[dict values $arrivals]] / $pin_count}]
+  if {$mode eq "func"} {
+    set difference [expr {$mean - $insertion_target}]
+    judge core_mean_insertion [format %.3f [expr {$mean * 1e9}]] ns [expr {abs($difference) <= $insertion_tolerance}]
+    note core_mean_insertion_target [format "%.3f ns difference %+.3f ns tolerance %.3f ns over %d pins" \
+      [expr {$insertion_target * 1e9}] [expr {$difference * 1e9}] [expr {$insertion_tolerance * 1e9}] $pin_count]
+  } else {
+    note core_mean_insertion [format "%.3f ns over %d pins" [expr {$mean * 1e9}] $pin_count]
+  }
 
   # RING CLOCK SKEW
   set ring_arrivals [register_arrivals [lindex [get_clocks ring_clk] 0]]
