@@ -500,7 +500,9 @@ report section is missing or when a line does not parse.
      - the top and slice netlists with each slice's SPEF under its instance path, ``func`` and
        ``shift`` at SS and FF: every instance linked, at least 99.9% of drivers annotated,
        setup and hold slack at least 0, no unclocked register, and core skew at most 100 ps
-       over every ``core_clk`` register and SRAM clock pin
+       over every ``core_clk`` register and SRAM clock pin. In ``func`` the mean arrival over
+       the same pins must stay within 10 ps of the insertion that the chip balances its tree to
+       (*Integration notes*, section Clocks)
    * - Vt mix
      - ``checks/vt_mix.py``; ``make check-vt-mix``
      - SLVT at most 32% of the kit's logic cells of each final netlist and of the whole (four
