@@ -143,11 +143,15 @@ ci-floorplan: ci-place-slice synth-top
 	touch $(CI_DIR)/steps/floorplan
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command at each level,
-# the slice first, then the project's own scripts and the hand-off views.
-# A step that fails is listed, and the later steps still run where they can.
+# Every level from its sources to GDS, the sign-off command at each level
+# and grade, the slice first, then the project's own scripts and the
+# hand-off views. A step that fails is listed, and the later steps still run
+# where they can. The grade that the flow builds is judged with the release
+# bars, and its top last, after the other grade's runs on the same GDS, so
+# that it shows that it takes its own grade's slice run.
+SIGNOFF_RELEASE ?= --release
 SIGNOFF_DIR := build/signoff
-SIGNOFF_STEPS := flow-slice signoff-slice-1150 signoff-slice flow-top signoff-top-1150 signoff-top \
+SIGNOFF_STEPS := flow-slice signoff-slice-1150 signoff-slice flow-top signoff-top signoff-top-1150 \
   rules-slice rules-top flat-timing vt-mix ir-sum scan-slice scan-top four-state-slice four-state-top \
   floorplan views model-compare
 SIGNOFF_CHECKS := CHECK_SLICE_NETLIST=build/flow/txc_slice/finish.v CHECK_TOP_NETLIST=build/flow/txc_top/finish.v
@@ -166,13 +170,13 @@ signoff: synth-slice synth-top
 signoff-flow-slice:
 	$(MAKE) --no-print-directory flow-txc_slice-finish flow-txc_slice-abstract
 signoff-signoff-slice-1150:
-	signoff run -j 8 signoff/txc_slice_1150.toml --out $(SIGNOFF_DIR)/txc_slice_1150
+	signoff run -j 8 signoff/txc_slice_1150.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_DIR)/txc_slice_1150
 signoff-signoff-slice:
 	signoff run -j 8 signoff/txc_slice.toml --out $(SIGNOFF_DIR)/txc_slice
 signoff-flow-top:
 	$(MAKE) --no-print-directory flow-txc_top-finish
 signoff-signoff-top-1150:
-	signoff run -j 4 signoff/txc_top_1150.toml --out $(SIGNOFF_DIR)/txc_top_1150
+	signoff run -j 4 signoff/txc_top_1150.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_DIR)/txc_top_1150
 signoff-signoff-top:
 	signoff run -j 4 signoff/txc_top.toml --out $(SIGNOFF_DIR)/txc_top
 signoff-rules-slice:

@@ -62,15 +62,6 @@ proc scan_twin_name {name} {
   return ""
 }
 
-# OUTLINE
-# Width on its grid nearest the ideal, height on the row grid nearest
-# width / ratio.
-proc outline_for_area {area ratio width_grid height_grid} {
-  set width [snap_near [expr {sqrt($area * $ratio)}] $width_grid]
-  set height [snap_near [expr {$width / $ratio}] $height_grid]
-  return [list $width $height]
-}
-
 # MACROS
 proc place_block {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact

@@ -4,12 +4,14 @@ source [file join $flow_dir scan swap.tcl]
 read_design
 
 # OUTLINE
-# A 3:2 rectangle at 52% of scan cells and macros over the core. Width on
-# 1.728 um, height on the row grid. Core and die coincide.
-set utilization 0.52
+# Release 1's outline, which the chip's floorplan holds: a 3:2 rectangle
+# sized at 52% of scan cells and macros over the core from the first
+# synthesis, width on 1.728 um and height on the row grid. Core and die
+# coincide. The floorplan check holds the starting utilization near 52%.
+set width 133.056
+set height 88.830
 set cell_area [scan_cell_area]
 set block_area [macro_area]
-lassign [outline_for_area [expr {($cell_area + $block_area) / $utilization}] 1.5 1.728 0.27] width height
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 puts [format "FLOORPLAN %s outline %.3f x %.3f, cells %.1f um2, macros %.1f um2" $block_name $width $height $cell_area $block_area]
 
