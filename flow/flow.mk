@@ -21,9 +21,10 @@ MACROS_txc_slice := fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64
 MACROS_txc_top := fakeregfile_64x64 fakeregfile_128x64
 
 # The abstract and timing-view scripts read a finished layout and are inputs
-# of the views alone.
+# of the views alone, and the path classes script of its report alone.
 FLOW_VIEW_LIB := $(FLOW_ROOT)/lib/abstract.tcl $(FLOW_ROOT)/lib/timing_view.tcl
-FLOW_LIB := $(filter-out $(FLOW_VIEW_LIB),$(wildcard $(FLOW_ROOT)/lib/*.tcl)) $(FLOW_ROOT)/rules/tracks.tcl $(RULES_FILE)
+FLOW_REPORT_LIB := $(FLOW_ROOT)/lib/path_classes.tcl
+FLOW_LIB := $(filter-out $(FLOW_VIEW_LIB) $(FLOW_REPORT_LIB),$(wildcard $(FLOW_ROOT)/lib/*.tcl)) $(FLOW_ROOT)/rules/tracks.tcl $(RULES_FILE)
 
 # The slice views come from its finished layout. CI plans the top against
 # the placed slice instead.
@@ -177,6 +178,23 @@ flow-rules-report-$(1): $(FLOW_BUILD)/$(1)/finish.odb $(RULES_FILE) $(wildcard $
 endef
 
 $(foreach block,txc_slice txc_top,$(eval $(call rules_report,$(block))))
+
+# PATH CLASSES
+# The worst setup paths of each class at the slow corner and, after the
+# tree, the clock arrivals at the port registers, from a stage's database.
+# Make skips pattern rules for phony targets, so each stage is named.
+CLASS_STAGES := place cts route finish
+
+define path_classes
+$(FLOW_BUILD)/$(1)/%.classes.rpt: $(FLOW_BUILD)/$(1)/%.odb $(SDC_$(1)) $(FLOW_REPORT_LIB) $(FLOW_ROOT)/$(1)/setup.tcl
+	$$(call run_stage,$(1),../lib/path_classes,$$*.classes,CLASSES_BLOCK=$(1) CLASSES_STAGE=$$*)
+	@grep -E '^(CLASS|PORTREG) ' $$@
+
+.PHONY: $(foreach stage,$(CLASS_STAGES),flow-classes-$(1)-$(stage))
+$(foreach stage,$(CLASS_STAGES),flow-classes-$(1)-$(stage)): flow-classes-$(1)-%: $(FLOW_BUILD)/$(1)/%.classes.rpt
+endef
+
+$(foreach block,txc_slice txc_top,$(eval $(call path_classes,$(block))))
 
 # SLICE TRACKS IN THE TOP FRAME
 $(FLOW_BUILD)/txc_top/slice_tracks.rpt: $(FLOW_BUILD)/txc_top/floorplan.odb $(RULES_FILE) $(FLOW_ROOT)/rules/rules.tcl
