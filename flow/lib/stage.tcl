@@ -65,6 +65,23 @@ proc read_constraints {path} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# REPAIR
+# Setup is repaired with scan_en held at 0, as the functional mode runs.
+# With scan_en free the repair took scan_en into the ring's shadow registers
+# under the one-period crossing bound for the worst paths, gave up on them
+# and left a functional path 11.9 ps short (run B2). Shift runs at 10 ns.
+# Hold is repaired with scan_en free, so the scan paths get it too.
+proc repair_setup {options} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -skip_pin_swap {*}$options
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc repair_setup_and_hold {setup_options hold_options} {
+  repair_setup $setup_options
+  repair_timing -hold -skip_pin_swap {*}$hold_options
+}
+
 # Stages from the clock tree on count port budgets from the tree's mean
 # arrival.
 proc stage_has_tree {stage} {

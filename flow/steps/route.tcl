@@ -17,7 +17,7 @@ set hold_options {}
 if {[info exists hold_margin]} {
   set hold_options [list -hold_margin $hold_margin]
 }
-repair_timing -setup -hold -skip_pin_swap {*}$hold_options
+repair_setup_and_hold {} $hold_options
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

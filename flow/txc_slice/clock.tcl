@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 repair_clock_nets
-repair_timing -setup -hold -skip_pin_swap -hold_margin $hold_margin
+repair_setup_and_hold {} [list -hold_margin $hold_margin]
 detailed_placement
 check_placement
 

@@ -37,7 +37,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_setup {}
 detailed_placement
 check_placement
 check_constraints

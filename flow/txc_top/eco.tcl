@@ -63,7 +63,7 @@ dict for {name level} [clock_net_levels] {
     }
   }
 }
-repair_timing -setup -hold -setup_margin 10 -hold_margin $hold_margin -skip_pin_swap
+repair_setup_and_hold {-setup_margin 10} [list -hold_margin $hold_margin]
 detailed_placement
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
