@@ -126,7 +126,7 @@ endef
 
 # Arguments: block, extra inputs of the floorplan, GDS and LEF of its blocks.
 $(eval $(call block_stages,txc_slice,,,))
-$(eval $(call block_stages,txc_top,$(SLICE_ABSTRACT) $(FLOW_ROOT)/txc_top/west_pins.txt,$(FLOW_BUILD)/txc_slice/finish.gds,$(SLICE_ABSTRACT_DIR)/txc_slice.lef))
+$(eval $(call block_stages,txc_top,$(SLICE_ABSTRACT) $(FLOW_ROOT)/txc_top/west_pins.txt doc/pins/txc_top.pins,$(FLOW_BUILD)/txc_slice/finish.gds,$(SLICE_ABSTRACT_DIR)/txc_slice.lef))
 
 # SLICE ABSTRACT
 # The LEF leaves the reserved M6 tracks open for the top. Each timing view
@@ -215,7 +215,7 @@ define run_check
 endef
 
 .PHONY: flow-check flow-ci
-flow-check: $(FLOW_BUILD)/txc_slice/place.odb $(FLOW_BUILD)/txc_top/floorplan.odb $(wildcard $(FLOW_ROOT)/check/*.tcl) $(FLOW_ROOT)/txc_top/west_pins.txt \
+flow-check: $(FLOW_BUILD)/txc_slice/place.odb $(FLOW_BUILD)/txc_top/floorplan.odb $(wildcard $(FLOW_ROOT)/check/*.tcl) $(FLOW_ROOT)/txc_top/west_pins.txt doc/pins/txc_top.pins \
   $(FLOW_ROOT)/power/bump_map.py signoff/txc_top.common.toml
 	$(call run_check,txc_slice,floorplan)
 	$(call run_check,txc_slice,place)

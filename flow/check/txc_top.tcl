@@ -115,6 +115,39 @@ proc check_floorplan {} {
   }
   verdict pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] off their edge [lrange $misplaced 0 3]"
 
+  # RELEASED PIN ORDER
+  # The chip holds the top's pins where release 1.1 put them, so every pin
+  # keeps its edge, layer and position, to the nanometre.
+  set pin_file [expr {[info exists ::env(CHECK_TOP_PINS)] ? $::env(CHECK_TOP_PINS) : [file join [file dirname [info script]] .. .. doc pins txc_top.pins]}]
+  set listed [dict create]
+  set channel [open $pin_file]
+  foreach line [split [read $channel] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line edge layer position name
+    dict set listed $name [list $edge $layer [format %.3f $position]]
+  }
+  close $channel
+  set moved {}
+  set pin_count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr pin_count
+    set name [$bterm getName]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set edge [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : [$box yMin] == [$die yMin] ? "south" : "north"}]
+    set position [format %.3f [dbu [expr {$edge in {west east} ? [$box yCenter] : [$box xCenter]}]]]
+    if {![dict exists $listed $name] || [dict get $listed $name] ne [list $edge $layer $position]} {
+      lappend moved $name
+    }
+  }
+  verdict released_pins [expr {[llength $moved] == 0 && $pin_count == [dict size $listed]}] \
+    "$pin_count pins against [dict size $listed] in [file tail $pin_file], [llength $moved] moved [lrange $moved 0 3]"
+
   # RESERVED M7 TRACKS
   set reserved [reserved_track_coords txc_top]
   set m7 [[[ord::get_db] getTech] findLayer M7]

@@ -242,6 +242,35 @@ proc place_side_pins {names side layer_steps low high depth} {
   return [list [llength $slots] $layers_used]
 }
 
+# Pins of the given edges at their released edge, layer and centre, from a
+# pin order file of the views (edge layer position_um pin), but for those
+# placed otherwise.
+proc place_released_pins {pin_file edges skipped depth} {
+  set die [[ord::get_db_block] getDieArea]
+  set placed 0
+  set channel [open $pin_file]
+  foreach line [split [read $channel] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line edge layer_name position name
+    if {$edge ni $edges || $name in $skipped} {
+      continue
+    }
+    set width [dbu [[[[ord::get_db] getTech] findLayer $layer_name] getWidth]]
+    switch $edge {
+      east { set location [list [expr {[dbu [$die xMax]] - $depth / 2}] $position]; set size [list $depth $width] }
+      west { set location [list [expr {[dbu [$die xMin]] + $depth / 2}] $position]; set size [list $depth $width] }
+      south { set location [list $position [expr {[dbu [$die yMin]] + $depth / 2}]]; set size [list $width $depth] }
+      north { set location [list $position [expr {[dbu [$die yMax]] - $depth / 2}]]; set size [list $width $depth] }
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
+    incr placed
+  }
+  close $channel
+  return $placed
+}
+
 # Bits of a port bus from bit 0, or the port itself when it is one bit.
 proc bus_bits {base} {
   set block [ord::get_db_block]

@@ -119,12 +119,14 @@ set clock_pin_x [dbu [expr {$m7_offset + $clock_track * $m7_pitch}]]
 place_edge_pins {core_clk ring_clk} M7 $clock_pin_x [dbu [expr {$m7_period * $m7_pitch}]] 0.384
 puts [format "FLOORPLAN core_clk pin at x = %.3f um" [dbu [[[[ord::get_db_block] findBTerm core_clk] getBBox] xCenter]]]
 
-# L2 ports on the east edge, ring, resets and scan on the south edge at the
-# central channel.
-set_io_pin_constraint -pin_names [port_names l2_*] -region right:*
-set_io_pin_constraint -pin_names [concat [port_names ring_*] core_rst_n ring_rst_n scan_en test_mode \
-  [port_names scan_in*] [port_names scan_out*]] -region bottom:[expr {$centre - 30}]-[expr {$centre + 30}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# L2 PORTS, RING, RESETS AND SCAN
+# The chip holds these pins where release 1.1 put them: the L2 ports on the
+# east edge, the ring, resets and scan on the south edge at the central
+# channel. The pin placer had put them by the netlist, which moved 417 of
+# them in the first build at 869 ps. The clock pins are placed above.
+set released_pins [file join [file dirname [info script]] .. .. doc pins txc_top.pins]
+set placed [place_released_pins $released_pins {east south} {core_clk ring_clk} 0.084]
+puts "FLOORPLAN $placed east and south pins at their released places"
 
 # SCAN FLOPS
 scan_swap_flops scan_en
