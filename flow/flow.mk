@@ -35,8 +35,10 @@ SLICE_LIBS := $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT_DIR)/txc_slice_
 SLICE_ABSTRACT := $(SLICE_ABSTRACT_DIR)/txc_slice.lef $(SLICE_LIBS)
 
 # A router hook may come with the tools, to be sourced ahead of global routing,
-# and another for the timer that writes the timing views.
+# another ahead of the finish stage's repair, and another for the timer that
+# writes the timing views.
 PRE_GLOBAL_ROUTE_TCL ?=
+FINISH_REPAIR_TCL ?=
 VIEW_TIMER_TCL ?=
 
 export PLATFORM_DIR RULES_FILE
@@ -51,7 +53,7 @@ define run_stage
 	$(need_pnr)
 	@mkdir -p $(FLOW_BUILD)/$(1)
 	FLOW_BUILD=$(FLOW_BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
-	  SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) PRE_GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL) $(4) \
+	  SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) PRE_GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL) FINISH_REPAIR_TCL=$(FINISH_REPAIR_TCL) $(4) \
 	  $(PNR) $(FLOW_ROOT)/$(1)/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
 endef
@@ -89,7 +91,7 @@ $(FLOW_BUILD)/$(1)/route.inputs: $(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(FLOW_R
 $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.inputs
 	$$(call run_stage,$(1),route,route)
 
-$(FLOW_BUILD)/$(1)/finish.inputs: $(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(FLOW_ROOT)/$(1)/eco.tcl $(FLOW_ROOT)/steps/finish.tcl \
+$(FLOW_BUILD)/$(1)/finish.inputs: $(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(FLOW_ROOT)/$(1)/eco.tcl $(FLOW_ROOT)/steps/finish.tcl $(FINISH_REPAIR_TCL) \
   $(FLOW_ROOT)/steps/parasitics.tcl $(FLOW_ROOT)/steps/trunk_jogs.tcl $(FLOW_ROOT)/rules/report.tcl
 $(FLOW_BUILD)/$(1)/finish.odb: $(FLOW_BUILD)/$(1)/finish.inputs
 	$$(call run_stage,$(1),eco,finish)

@@ -63,6 +63,11 @@ dict for {name level} [clock_net_levels] {
     }
   }
 }
+# The repair weighs slack against area. Where the tools give a hook, it
+# may set that price for this last repair, since the top's area is fixed.
+if {[info exists ::env(FINISH_REPAIR_TCL)] && $::env(FINISH_REPAIR_TCL) ne ""} {
+  source $::env(FINISH_REPAIR_TCL)
+}
 repair_setup_and_hold {-setup_margin 10} [list -hold_margin $hold_margin]
 detailed_placement
 foreach inst $clock_cells {

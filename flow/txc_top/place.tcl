@@ -10,6 +10,35 @@ set_placement_padding -masters $rules_padded_masters -left 1 -right 1
 check_macros
 check_supplies
 
+# GATHER OUTPUT STAGE
+# tex_ready arrives 40% into the cycle and must reach the clock gates of the
+# output and skid registers, whose clock runs ahead of the registers'. The
+# placer put their enable logic by the gather's control at the east end,
+# beside the quad-order FIFO, so tex_ready crossed 224 um of spine and came
+# back 94 um to the gates: 15.1 ps short after routing (run B3), while the
+# gather's own input to the enables had 134 ps to spare. The gates and the
+# output stage's valid flops are kept in a box near the west edge, at the
+# pin's height, and the enable logic follows them.
+set block [ord::get_db_block]
+set stage_names {u_gather.u_tex_gate.u_icg u_gather.u_skid_gate.u_icg u_gather.tex_valid_q* u_gather.skid_valid_q*}
+set pin_y [[[$block findBTerm tex_ready] getBBox] yCenter]
+set region [odb::dbRegion_create $block gather_output_stage]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [um 50.0] [expr {$pin_y - [um 4.0]}] [um 62.0] [expr {$pin_y + [um 4.0]}]
+set group [odb::dbGroup_create $region gather_output_stage]
+set stage_cells 0
+foreach inst [$block getInsts] {
+  foreach pattern $stage_names {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr stage_cells
+    }
+  }
+}
+if {$stage_cells != 4} {
+  error "the gather's output stage has $stage_cells of its 4 cells"
+}
+
 # FIRST PLACEMENT
 # Only the spine has rows. Its free area is about 12,660 um2, and repair
 # brings the cells to about 65% of it.
