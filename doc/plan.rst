@@ -12,7 +12,8 @@ two bits of the line address. Each slice is 4-way set associative with 32 sets. 
 one partition, hardened once and placed four times around a central spine. The top holds the
 request crossbar, the miss table, the fill router, the in-order gather and the register ring
 node. The target is ASAP7 at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C with OCV, and hold also
-at FF.
+at FF. Release 2.0 closes the same design at 869 ps (1.15 GHz) as a faster grade, and the
+same databases are signed off at both grades (section Release 2.0).
 
 What is seen at the ports and registers is specified in *Copal-TXC interface*. The protocol
 models are described in *Protocol models* and the sustained workload in *Sustained workload*.
@@ -1097,74 +1098,112 @@ bank pins.
 Release 1.1: the miss peak ECO
 ------------------------------
 
-Release 1.1 adds the ring register MISS_PEAK (offset 0x30, see *Copal-TXC interface*, section
-Miss peak). It is made as an ECO on the finished top of release 1.0, so the slice and the top's
-floorplan, placement, pins and clock tree stay as they were signed off. The sources, flow
-scripts and databases of release 1.0 are left as they are, and ``make`` still rebuilds them
-exactly.
+Release 1.1 added the ring register MISS_PEAK (offset 0x30, see *Copal-TXC interface*, section
+Miss peak). It was made as an ECO on the finished top of release 1.0, so the slice and the
+top's floorplan, placement, pins and clock tree stayed as they were signed off. The change is
+21 registers at the top (7 peak bits, 7 snapshot bits behind the snapshot clock gate, 7 shadow
+bits) and their cones. Its patches, the ECO stage and its sign-off configuration lived in
+``eco/miss_peak`` and are kept in the release's commit (see the README's table of releases).
+From release 2.0 on, the change is part of ``rtl/``, ``tb/`` and the reference model, and the
+ECO's folder is gone.
 
-Only the top's RTL changes:
+Release 2.0: the 1.15 GHz grade
+-------------------------------
 
-- The miss table exports its registered count of outstanding misses (7 bits).
-- The core control unit keeps a 7-bit peak register beside the counters. It loads the count
-  when count_enable is 1 and the count is larger, and the core reset clears it.
-- The snapshot word grows from 258 to 265 bits. The ring node gains a 7-bit shadow, cleared
-  by the ring reset and loaded when a snapshot lands, and the read at 0x30.
+Release 2.0 closes the same design at 869 ps (1.151 GHz) for the product's faster bin, as a
+drop-in for the 1.06 GHz part. The function is release 1.1's, cycle for cycle: hit latency
+stays at 12 cycles (9 for a lone request), the workload at 14.152 texels per cycle and
+MISS_PEAK at 38. No stage is added on the hit path, and no queue, credit or arbitration
+changes its cycle behaviour.
 
-That is 21 new registers (7 peak bits, 7 snapshot bits, 7 shadow bits), all scan flops. The
-seven new snapshot bits are behind the snapshot clock gate like the rest of the word, so the
-word stays whole while the peak changes.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
 
-ECO stage
-~~~~~~~~~
+   * - Name
+     - What it is
+   * - ``txc_slice_1150``, ``txc_top_1150``
+     - sign-off configurations of the 1.15 GHz grade, built from the modules ``txc_slice`` and
+       ``txc_top``, each with its own locked limits
+   * - ``txc_slice``, ``txc_top``
+     - the 1.06 GHz grade, the same databases signed off again against the limits of
+       release 1
+   * - ``core_clk``
+     - 869 ps in ``func`` and 10 ns in ``shift``
 
-``eco/miss_peak`` holds patches to the RTL, the testbench and the reference model, which make
-applies to a copy under ``build/eco/miss_peak/src``, and the ECO stage, which runs on the
-finished database of release 1.0:
+The corner, OCV, uncertainty, skew, Vt cap, IR budgets, layers, reserved tracks and outlines
+are those of release 1. The port budgets keep their share of the period:
 
-#. The patched RTL is synthesized as the release's RTL is. This netlist is the ECO's
-   synthesized design.
-#. ``cones.py`` compares it with the netlist of the start database. Registers that the start
-   lacks are new. A register whose fan-in cone reads a new register has a new function, and
-   nothing else can change. The combinational cells of the new and changed registers' cones
-   are copied. Every load of a new register's output must lie in a copied cone. Equivalence
-   of the finished layout with the synthesized netlist proves the list complete.
-#. The new cells are made in the database. Their boundary pins join the start nets of the
-   same registers, macro pins and ports. A port input is taken after its port buffer.
-#. The changed registers' data pins move to their new cones, and each gate of the old cones
-   whose output then drives nothing is removed.
-#. New cells are seeded at the mean place of their drivers and loads and legalized into free
-   sites with every start cell locked.
-#. Each new register is clocked from the net that clocks it in the synthesized netlist, at the
-   nearest leaf: the snapshot bits from a leaf of the snapshot clock gate, the peak bits from
-   an ungated ``core_clk`` leaf and the shadow bits from a ``ring_clk`` leaf. A snapshot bit on
-   an ungated leaf would load every cycle and tear the word. Each takes the scan enable net of
-   the nearest register on its leaf.
-#. The new core registers are stitched behind the last flop of the core chain whose end lies
-   nearest, and the shadow bits behind the ring chain's last flop, ahead of the scan output.
-#. Every net that the change does not touch is made special, so the router keeps its wires and
-   routes the changed nets around them, as the finish stage keeps the trunks. A new cell in a
-   free site often lies under start wires on M2 that shut its pins in, so each start net with
-   an M2 wire over a signal pin of a new cell is routed again with the change. The report names
-   each of them.
-#. The routed change is extracted, and its new nets alone are repaired for slew, load, setup
-   and hold. Repair cells are legalized and routed as above, trunk jogs below M6 are routed
-   out, and the fill, DEF, netlist and parasitics are written.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-Sign-off
-~~~~~~~~
+   * - Item
+     - 1.06 GHz
+     - 1.15 GHz
+   * - Core period
+     - 943 ps
+     - 869 ps
+   * - ``req_``, ``tex_`` and other core ports (40%)
+     - 377 ps
+     - 347 ps
+   * - ``l2_`` ports (55%)
+     - 519 ps
+     - 478 ps
+   * - Top to slice, outside and inside (60% and 40%)
+     - 566 and 377 ps
+     - 521 and 348 ps
+   * - Reset pins and crossings, one core period
+     - 943 ps
+     - 869 ps
+   * - Data bank, other macro
+     - 4 and 1.5 mW
+     - 4.34 and 1.63 mW
+   * - Registers at ports from the mean clock arrival (5% of the period)
+     - 47 ps
+     - 43 ps
 
-``signoff/txc_top_miss_peak.toml`` includes the locked limits of ``txc_top`` unchanged and
-takes the patched RTL as its design. Its [frozen] table starts from the finished top of
-release 1.0 and keeps ports, pins, pin order, outline, placement and clock tree. It lists as
-exceptions each removed gate and each new register on a clock tree, written by
-``eco/miss_peak/frozen.py`` from the stage's report. Its goals bound the cells added and
-removed and the nets routed again. Our own scripts run on the ECO'd top with the slice of
-release 1.0: flat timing and skew, the IR sum, the Vt mix, the rule report, scan shift
-through every chain, the four-state reset check, the hand-off views and their comparison
-with flat timing. ``make signoff`` builds release 1.0, then the ECO, and signs off both.
+Each grade has its own design descriptions (``designs/txc_slice_1150.json`` and
+``designs/txc_top_1150.json``, from which the bench takes its period), its own constraints by
+level and mode (``constraints/*_1150.*.sdc``) and its own sign-off folders. The shared parts of
+each level's configuration stand in ``signoff/txc_slice.common.toml`` and
+``signoff/txc_top.common.toml``. The Makefile names the grade that the flow builds (``GRADE``,
+1150) and each grade's period, and the synthesis, the flow, the workload VCD and our own
+scripts take them from there. The layout is built once, at 869 ps, and both grades sign off
+the same databases. Each top configuration names its own grade's slice run as the slice's
+report, so that power and IR never take the other grade's slice run from the same GDS.
 
-The testbench keeps its twelve runs, the most that sign-off allows, and the MISS_PEAK cases
-join the runs ``limits``, ``reset``, ``registers``, ``reset_ring_first``, ``reset_misses``,
-``random`` and ``workload`` (see *Verification*). On the workload the bench reads the reference
-model's peak of 38.
+The slice's shift constraints have no figure that depends on the core period, so
+``constraints/txc_slice_1150.shift.sdc`` equals ``constraints/txc_slice.shift.sdc``.
+
+The bench places the ring-side resets of ``reset_transfer`` 10.6 core cycles apart, the ring
+cycle at 943 ps. At 869 ps a ring cycle is 11.5 core cycles, so the 1.15 GHz descriptions run
+``reset_transfer`` with ``+ring_offsets=11``, which reaches ring cycle 9 of the transfer.
+
+Drop-in
+~~~~~~~
+
+The top's outline, port positions and pin order (``doc/pins/txc_top.pins``), the slices'
+outline (133.056 x 88.830 um) and their placement in the top are those of release 1.1, so the
+2.0 top replaces the 1.1 top in the chip. The slice's outline is now written in its floorplan
+script, since the 869 ps synthesis has 0.6% more cell area and the 52% rule would have grown
+the outline by one width step (to 134.784 x 89.910 um, run B1). The synthesized slice starts at
+52.6% of the fixed outline.
+
+The chip's tree is balanced to the block as to a sink of 355 ps mean ``core_clk`` insertion at
+SS and 212 ps at FF, the top's registers' mean in release 1.1. The mean arrival over every
+``core_clk`` register and RAM clock pin of the block stays within 10 ps of those figures. A
+lower insertion would make every input path in the chip late by the difference and gains
+nothing in sign-off, whose port budgets count from the mean. The flat timing script judges it.
+Over the whole block release 1.1 reads 349.3 ps and 207.1 ps, since the slices' own means are
+lower than the top's.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+The first step is a trial: the 1.1 RTL synthesized at 869 ps and placed at both levels on the
+1.1 floorplans, with the worst paths at SS listed by class. Each class that misses gets its fix
+at its cause, cheapest first: SLVT where a path needs it (hold at FF read after every swap),
+placement and floorplan, skew inside the levels within the 100 ps budget and the mean insertion
+above, and last RTL restructured without changing cycle behaviour. The runs and their figures
+are in ``runs/``.

@@ -417,3 +417,26 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0 at every level; LVS pass
      - ECO'd top 8,919.4 um2
      - ``m6_make_signoff.rst``
+   * - T1
+     - both, 869 ps
+     - 0d3db03 on a working build
+     - trial: synthesis at 869 ps, placement at both levels, slice and top through the tree;
+       worst path of each class
+     - slice +67.8 (place), +32.6 (tree); top +27.8 (place), +11.4 (tree)
+     - 0
+     - 
+     - 
+     - 
+     - slice outline grown to 134.784 x 89.910 um
+     - ``t1_grade_trial.rst``
+   * - B1 to B4
+     - both, 869 ps
+     - 0d3db03 to 18e0399 on a working build
+     - finish (GDS) at both levels; ``txc_slice_1150`` sign-off on B2 and B3
+     - slice +40.9, +37.6, +74.4, +74.4; top +21.3, -11.9, -15.1, +13.7 (flow, finish)
+     - top -44.0 (B2), -34.4 (B3), 0 (B4)
+     - slice +9.3, top +9.9 (flow, B4)
+     - 0
+     - 0
+     - slice 3,350.9 um2 (B3)
+     - ``b4_grade_build.rst``
