@@ -3,11 +3,13 @@ Design review
 
 Each row is a fault shown in the plan by a concrete case, with its severity, the fix now in
 *Copal-TXC plan* and *Copal-TXC interface*, and the test or run that covers it. Rows R1 to R10
-come from the review of the first plan, S1 to S4 from the review of the fixed plan, and E1 to
-E6 from the review of the miss peak ECO of release 1.1, E6 found by its bench. Test
+come from the review of the first plan, S1 to S4 from the review of the fixed plan, E1 to
+E6 from the review of the miss peak ECO of release 1.1, E6 found by its bench, and G1 to G4
+from the review of the 1.15 GHz grade of release 2.0. Test
 names are the testbench's ``+test=`` runs, which *Verification* describes. The result names
-the run that gave it: bench runs pass within the sign-off of run M5 at both levels, and rows E1
-to E6 within the sign-off of the ECO in run M6 (``runs/m6_make_signoff.rst``).
+the run that gave it: bench runs pass within the sign-off of run M5 at both levels, rows E1 to
+E6 within the sign-off of the ECO in run M6 (``runs/m6_make_signoff.rst``), and rows G1 to G4
+within run M7 (``runs/m7_make_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +219,45 @@ to E6 within the sign-off of the ECO in run M6 (``runs/m6_make_signoff.rst``).
        texels per cycle at every fill depth, and its miss peak is 38.
      - ``test=workload``, MISS_PEAK against the reference model's peak
      - pass: 38 (M6)
+   * - G1
+     - One SDC and one design description cannot serve both grades. With the SDC at 869 ps,
+       ``txc_top`` fails its sdc check, whose limits ask for at least 377 and 519 ps on the
+       ports. With the descriptions at 0.943 ns, the bench of the 1.15 GHz configurations runs
+       at 943 ps and the power check fails on the period.
+     - high
+     - Each grade has its own design descriptions and SDC by level and mode, with its period,
+       port delays and one-period bounds. The Makefile gives each grade's period once, and
+       synthesis, the flow, the workload VCD and our own scripts take it from there.
+     - all four configurations on the same databases, and the bench's period in each log
+     - pass: SIGNOFF PASS at all four configurations; the bench logs read 0.869000 and 0.943000 ns (M7)
+   * - G2
+     - A lower insertion delay breaks the drop-in. The chip balances its tree to the block as
+       to a sink of 355 ps mean insertion at SS and 212 ps at FF, so if the mean falls by 30 ps
+       every input path in the chip loses 30 ps. Sign-off cannot see it.
+     - medium
+     - The mean ``core_clk`` arrival over the block's registers and RAMs stays within 10 ps
+       of 355 ps at SS and 212 ps at FF. Only skew inside the levels is spent.
+     - flat timing script, mean insertion at SS and FF, failing beyond 10 ps (seen to fail
+       with the SS target moved by 20 ps)
+     - pass: 348 ps at SS, 208 ps at FF (M7)
+   * - G3
+     - The bench places the ring-side resets of ``reset_transfer`` 10.6 core cycles apart, the
+       ring cycle at 943 ps. At 869 ps a ring cycle is 11.5 core cycles, so ten offsets reach
+       only ring cycle 8 of the 10-cycle transfer, and the run still passes.
+     - medium
+     - The 1.15 GHz descriptions run ``reset_transfer`` with ``+ring_offsets=11``. The constant
+       in the bench stays as locked and is listed as a weakness (*Verification*).
+     - ``reset_transfer`` at 869 ps. The bench prints no ring cycle for each offset, so the
+       cycles are computed from its offsets (3 + 10.6 j core cycles) at 869 ps: 0, 1, 2, 2, 3,
+       4, 5, 6, 7, 8 and 9
+     - pass at 869 ps (M7); the uneven spacing stays a listed weakness
+   * - G4
+     - Both slice configurations sign off the same GDS, and a top run takes the newest
+       complete slice run on that GDS. A run of ``txc_top_1150`` after the 1.06 GHz runs would
+       count each slice at the 943 ps power, and the top's power and IR drop fall.
+     - medium
+     - Each top configuration names its own grade's slice run as the slice's report.
+       ``make signoff`` runs ``txc_top_1150`` last, after the 1.06 GHz runs.
+     - ``txc_top_1150`` with the release bars after the 1.06 GHz runs, its record check on power
+       and IR
+     - pass: each slice counted at 60.86 mW, top 280.41 mW as recorded (M7)

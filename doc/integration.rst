@@ -171,12 +171,12 @@ workload's power.
 Clocks
 ------
 
-``core_clk`` runs at 943 ps and enters on M7 at the south centre. From there the top's trunk
+``core_clk`` runs at 869 ps (943 ps at the 1.06 GHz grade) and enters on M7 at the south centre. From there the top's trunk
 runs up the central channel to the spine and branches as an H-tree to the four slice clock pins
 and the top's leaves, which are balanced to the slices' insertion delay. Insertion and skew at
 the two timed corners are in the table below. The port budgets count from the mean arrival at
 the block's registers, so the chip balances its tree to ``core_clk`` as to a sink with that mean
-insertion (355 ps at SS and 212 ps at FF).
+insertion (355 ps at SS and 212 ps at FF, the top's own mean in release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -187,35 +187,34 @@ insertion (355 ps at SS and 212 ps at FF).
      - FF
      - Source
    * - ``core_clk`` insertion to the top's own registers and RAMs, least, mean and most
-     - 331, 355, 377 ps
-     - 197, 212, 230 ps
-     - M5 flat timing
+     - 341, 359, 378 ps
+     - 200, 213, 227 ps
+     - M7 flat timing
    * - ``core_clk`` insertion to each slice's registers and RAMs, least, mean and most
-     - 294 to 302, 342 to 350, 348 to 356 ps
-     - 176 to 177, 204 to 205, 208 to 209 ps
-     - M5 flat timing
-   * - ``core_clk`` insertion in the top's Liberty views, least and most clock tree path at
-       the lowest input slew
-     - 261, 354 ps
-     - 163, 223 ps
-     - M5 hand-off views
+     - 298 to 299, 341 to 342, 350 to 351 ps
+     - 177, 204, 210 ps
+     - M7 flat timing
+   * - ``core_clk`` mean insertion over every register and RAM clock pin of the block
+     - 348 ps
+     - 208 ps
+     - M7 flat timing
    * - ``core_clk`` skew over every register and RAM clock pin of the block, through the
        hierarchy
-     - 83 ps
-     - 54 ps
-     - M5 flat timing
+     - 80 ps
+     - 50 ps
+     - M7 flat timing
    * - the same, the top's own pins alone and each slice alone
-     - 46 ps, 55 ps
-     - 33 ps, 32 ps
-     - M5 flat timing
+     - 37 ps, 51 ps
+     - 27 ps, 34 ps
+     - M7 flat timing
    * - ``ring_clk`` insertion, least, mean and most
      - 181, 182, 185 ps
      - 107, 109, 110 ps
-     - M5's databases, the flat timing check's arrivals read in a session of its own
+     - release 1.0 (M5), not read again for release 2.0
    * - ``ring_clk`` skew
-     - 4 ps
-     - 3 ps
-     - M5 flat timing
+     - 2 ps
+     - 2 ps
+     - M7 flat timing
 
 The skew target is 100 ps through the hierarchy, and the flat timing check (``make
 check-flat-timing``) times the top and the four slices together from their netlists and SPEF.
@@ -284,16 +283,51 @@ Release 1.1
 Release 1.1 adds the read-only ring register MISS_PEAK at offset 0x30 (*Copal-TXC interface*,
 section Miss peak), which reads 0 in release 1.0. The driver can read it after a representative
 workload with count_enable at 1 and set miss_limit from it. Nothing else at the ports changes.
+It was made as an ECO on the routed top of release 1.0, so a chip floorplan built on release
+1.0 takes release 1.1 without change, and it added 21 registers to the chains ``scan_out[34]``
+and ``scan_out[36]``.
 
-The change was made as an ECO on the routed top of release 1.0, and the slice is that of
-release 1.0. The outline, the pins, the pin order, the power grid and the clock tree's trunks
-are those of release 1.0, so a chip floorplan built on release 1.0 takes release 1.1 without
-change. The new cells sit in free sites of the top and add 21 registers to the chains
-``scan_out[34]`` (14) and ``scan_out[36]`` (7), so a scan pattern set of release 1.0 must be
-regenerated. ``make views`` writes the views of release 1.1 into ``build/eco/miss_peak/views``
-beside those of release 1.0 in ``build/views``, with the same files and the same read-back
-checks. The timing views of the top differ from release 1.0's only on the paths through the
-new cells.
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function, closed at 869 ps (1.15 GHz), and the same part serves
+both grades: its databases are signed off at 869 ps and at 943 ps. It replaces the 1.1 top in
+the chip as it stands. The top's outline (296.136 x 246.780 um), every pin's edge, layer and
+position (``doc/pins/txc_top.pins``, unchanged from release 1.1), the slices' outline and
+their places in the top, the reserved tracks and the bump map are those of release 1.1. The
+layout inside both levels is new, so the scan chains run through other flops in another
+order and a scan pattern set of release 1.1 must be regenerated. The slice's pins also stand where release 1.1 has them
+(``doc/pins/txc_slice.pins``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Budget
+     - 1.06 GHz
+     - 1.15 GHz
+   * - ``core_clk`` period
+     - 943 ps
+     - 869 ps
+   * - ``req_``, ``tex_`` and the other core ports, from the mean clock arrival
+     - 377 ps
+     - 347 ps
+   * - ``l2_`` ports
+     - 519 ps
+     - 478 ps
+   * - ``ring_`` ports and every port in ``shift``
+     - 5 ns
+     - 5 ns
+   * - Reset pins, from the clock edge at the synchronizer
+     - 943 ps
+     - 869 ps
+
+The chip's tree is balanced to the block as to a sink of 355 ps mean ``core_clk`` insertion at
+SS and 212 ps at FF, and release 2.0 keeps the mean over every register and RAM clock pin of the
+block within 10 ps of those figures: 348 ps at SS and 208 ps at FF (run M7). The hand-off views of ``make views`` are
+written at the 1.15 GHz constraints. At the 1.06 GHz grade the chip uses the same views and
+netlist with its own 943 ps constraints, which are ``constraints/txc_top.func.sdc`` and
+``constraints/txc_top.shift.sdc``.
 
 Port budgets and timing views
 -----------------------------
@@ -370,14 +404,15 @@ within 0.99 ps, with none apart or untimed.
 The Liberty views are built from the same constraints as sign-off and come from routed and
 extracted databases. The timing views of ``txc_top`` hold only the ports' arcs. The register
 ring and the core cross inside the top, and the top's own sign-off times those crossings with
-a bound of one core period (943 ps, ``set_max_delay -ignore_clock_latency``) and no hold check.
+a bound of one core period (869 ps, or 943 ps at the 1.06 GHz grade,
+``set_max_delay -ignore_clock_latency``) and no hold check.
 No port arc of the views runs between ``core_clk`` and ``ring_clk``, so the views are the same
 with or without these exceptions, and the writer's warning that it leaves them out changes
 nothing at the ports. Logic outside the block that drives a ring port from ``core_clk``, or a
 core port from ``ring_clk``, needs the same pair at the chip, ``set_max_delay
--ignore_clock_latency 943`` with ``set_false_path -hold``, from each clock to the other.
+-ignore_clock_latency`` of one core period with ``set_false_path -hold``, from each clock to the other.
 
-The constraints bound ``core_rst_n`` and ``ring_rst_n`` by ``set_max_delay`` (943 ps and
+The constraints bound ``core_rst_n`` and ``ring_rst_n`` by ``set_max_delay`` (one core period and
 10 ns) with no hold check, counted to the clock edge at each synchronizer, latency included.
 The views give each pin a recovery arc to its clock that carries the same bound, so the chip
 sets the same pair on the pins. The bound first ignored the clock latency, which no timing view
@@ -422,12 +457,11 @@ The kit's SRAM views are typical only. The constraints therefore derate every SR
 Open items
 ----------
 
-The block is signed off. Run M5, ``make signoff`` from a clean checkout, gave SIGNOFF PASS at
-``txc_slice`` and at ``txc_top``, and every script of the project's own passed, and
-``signoff/pending`` is empty. Release 1.0 comes from it. Run M6 rebuilt release 1.0 and made
-the MISS_PEAK ECO, and gave SIGNOFF PASS on the ECO'd top as well, with every script of our own
-passing on it. Release 1.1 comes from M6. The items below are what we know to be
-weak or narrower than it looks.
+Release 2.0 comes from run M7, ``make signoff`` from a clean checkout of commit d166617, which
+built both levels at 869 ps and signed the same databases off at both grades, with every
+script of the project's own run at 869 ps (``runs/m7_make_signoff.rst``). Releases 1.0 and 1.1
+came from runs M5 and M6. The items below are what we know to be weak or narrower than it
+looks.
 
 .. list-table::
    :header-rows: 1
@@ -437,10 +471,13 @@ weak or narrower than it looks.
      - Figure
      - Run
    * - Margins
-     - hold inside the slice is +8.2 ps at FF, +8 ps in flat timing. The top's setup is
-       +26.8 ps, with the gather's ``tex_`` outputs the worst paths, and the skew through the
-       hierarchy has 17 ps left at SS.
-     - M5
+     - setup at the top is +14.0 ps at 869 ps (+58.0 ps at 943 ps), flat timing +10 ps;
+       hold is +9.3 ps in the slice and +9.9 ps at the top at FF, +9 ps flat
+     - M7
+   * - Mean insertion
+     - 7 ps under the balance point at SS and 4 ps under at FF, over every register and RAM
+       of the block; the balance point is the top's own mean of release 1.1
+     - M7
    * - Equivalence in CI
      - proves the placed slice with its registers free rather than paired one to one. Sign-off's
        equiv and rtl checks pair them and pass at both levels.

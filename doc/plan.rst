@@ -32,7 +32,7 @@ Levels, clocks and modes
    * - ``txc_top``
      - level, the top, with the slices as hardened macros
    * - ``core_clk``
-     - clock and port, 943 ps in ``func`` and 10 ns in ``shift``
+     - clock and port, 943 ps in ``func`` (869 ps at the 1.15 GHz grade) and 10 ns in ``shift``
    * - ``ring_clk``
      - clock and port, 10 ns in both modes, asynchronous to ``core_clk``, top only
    * - ``func``

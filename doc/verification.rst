@@ -205,11 +205,8 @@ Release 1.1: MISS_PEAK
 ----------------------
 
 Release 1.1 adds MISS_PEAK at ring offset 0x30 (*Copal-TXC interface*, section Miss peak). Its
-bench cases are in the ECO's bench patch for release 1.1 (``eco/miss_peak/tb.patch``), not in
-``tb/``, which stays as release 1.0 has it. ``make eco-sources`` applies the patch with the RTL
-and model patches to a copy of the sources, and sign-off runs the 12 runs of
-``designs/txc_top_miss_peak.json`` from that copy. The cases join existing runs, so no run is
-added.
+bench cases were first a patch to the bench for the ECO of release 1.1, and from release 2.0 on
+they are part of ``tb/``. The cases join existing runs, so no run is added.
 
 Every read of MISS_PEAK is held to bounds that the bench takes from the ports:
 
@@ -327,6 +324,26 @@ zero-delay simulation, where the whole word loads in one edge. The copy whose pe
 every cycle is caught only where a snapshot lands during a core reset, which the sweep of
 ``+test=reset_misses`` does at every offset. Under random traffic the lower bound is loose by up
 to two, and exact values are checked only with no traffic or with fills held.
+
+Release 2.0: two periods
+------------------------
+
+The bench of release 2.0 is release 1.1's, unchanged, and it takes its period from the design
+description that sign-off hands it (``+period_ns``). The same twelve runs pass at 943 ps
+(``txc_slice``, ``txc_top``) and at 869 ps (``txc_slice_1150``, ``txc_top_1150``), with the same
+figures: 14.152 texels per cycle, a hit latency of 12 cycles and MISS_PEAK 38 on the
+workload. Every figure of the bench is counted in cycles, so none moves with the period. Each
+run's log names the period it applied (``SIGNOFF clock core_clk 0.869000``).
+
+The bench places the ring-side resets of ``+test=reset_transfer`` at 3 + 10.6 j core cycles
+after the ring takes the CTRL write, a constant written for a ring cycle of 10.6 core cycles at
+943 ps. At 869 ps a ring cycle is 11.5 core cycles, so the ten offsets of the default run reach
+ring cycles 0 to 8 of the transfer, two of them in cycle 2, and cycle 9 is never hit. The
+1.15 GHz descriptions pass ``+ring_offsets=11``, and the eleventh offset (109 core cycles) falls
+in ring cycle 9. The bench prints no ring cycle for an offset, so these cycles come from its
+offsets and the two periods, not from its log. The constant stays as locked, and this is a
+weakness of the bench: at 869 ps the ring-side resets are spaced unevenly and cycle 2 is hit
+twice.
 
 Reset tests
 -----------

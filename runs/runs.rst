@@ -440,3 +440,16 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0
      - slice 3,350.9 um2 (B3)
      - ``b4_grade_build.rst``
+   * - M7
+     - both, both grades
+     - d166617, clean checkout
+     - make signoff: SIGNOFF PASS at txc_slice_1150 and txc_top_1150 (release bars), txc_slice
+       and txc_top, and every own script passes at 869 ps (flat +10 ps, skew 80 ps, mean
+       insertion 348 ps at SS)
+     - 869 ps: slice +81.3, top +14.0; 943 ps: slice +125.7, top +58.0 (sign-off)
+     - 0
+     - slice +9.3, top +9.9 (sign-off, FF)
+     - 0
+     - 0 at every level; LVS pass
+     - top 9,110.7 um2, slice 3,350.9 um2
+     - ``m7_make_signoff.rst``
