@@ -92,9 +92,33 @@ proc stage_has_tree {stage} {
 # Every endpoint constrained and every register clocked, once the chains
 # are stitched. Ports bounded by set_max_delay alone need no input delay,
 # so missing port delays count only where they leave an endpoint open.
+# Spare cells (spare_g*) have their inputs tied low, so their flops are
+# unclocked. Their pins are left out and counted, and the spare report
+# stands in for them. Any other line stops the stage.
 proc check_constraints {} {
   tee -variable ::setup_messages -quiet {check_setup -verbose -unconstrained_endpoints -no_clock}
-  if {[string trim $::setup_messages] ne ""} {
+  set spare_pins 0
+  set announced 0
+  set listed 0
+  set faults {}
+  foreach line [split $::setup_messages \n] {
+    set item [string trim $line]
+    if {$item eq ""} {
+      continue
+    }
+    if {[regexp {^Warning: There (?:is|are) ([0-9]+) } $item -> count]} {
+      incr announced $count
+      continue
+    }
+    incr listed
+    if {[string match spare_g* $item]} {
+      incr spare_pins
+    } else {
+      lappend faults $item
+    }
+  }
+  puts "CHECK constraints left out $spare_pins pins of spare cells"
+  if {[llength $faults] > 0 || $listed != $announced} {
     puts $::setup_messages
     error "the constraints leave endpoints or ports unchecked"
   }

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir scan swap.tcl]
 source [file join $flow_dir scan stitch.tcl]
+source [file join $flow_dir lib spares.tcl]
 
 open_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -22,6 +23,12 @@ scan_stitch [scan_flops {}] scan_in scan_out {0 1 2 3 4 5 6 7} {*meta_q*} $chain
 
 # Every endpoint is constrained once the scan inputs reach the chains.
 check_constraints
+
+# SPARE GROUPS
+# Fixed on a grid before the timing-driven placement, which then places the
+# logic around them. The pitch and reach keep every register within 20 um
+# of a group's centre.
+place_spare_groups 20.0 19.0
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $density -incremental

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir scan swap.tcl]
 source [file join $flow_dir scan stitch.tcl]
+source [file join $flow_dir lib spares.tcl]
 
 open_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -77,6 +78,12 @@ foreach bterm [$block getBTerms] {
 
 # Every endpoint is constrained once the scan inputs reach the chains.
 check_constraints
+
+# SPARE GROUPS
+# Fixed on a grid before the timing-driven placement, which then places the
+# logic around them. The pitch and reach keep every register within 20 um
+# of a group's centre.
+place_spare_groups 20.0 19.0
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $density -incremental
