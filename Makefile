@@ -152,7 +152,7 @@ ci-floorplan: ci-place-slice synth-top
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_DIR := build/signoff
 SIGNOFF_STEPS := flow-slice signoff-slice-1150 signoff-slice flow-top signoff-top signoff-top-1150 \
-  rules-slice rules-top flat-timing vt-mix ir-sum scan-slice scan-top four-state-slice four-state-top \
+  rules-slice rules-top spares-slice spares-top flat-timing vt-mix ir-sum scan-slice scan-top four-state-slice four-state-top \
   floorplan views model-compare
 SIGNOFF_CHECKS := CHECK_SLICE_NETLIST=build/flow/txc_slice/finish.v CHECK_TOP_NETLIST=build/flow/txc_top/finish.v
 
@@ -183,6 +183,10 @@ signoff-rules-slice:
 	$(MAKE) --no-print-directory flow-rules-report-txc_slice
 signoff-rules-top:
 	$(MAKE) --no-print-directory flow-rules-report-txc_top
+signoff-spares-slice:
+	$(MAKE) --no-print-directory flow-spares-txc_slice
+signoff-spares-top:
+	$(MAKE) --no-print-directory flow-spares-txc_top
 signoff-flat-timing:
 	$(MAKE) --no-print-directory check-flat-timing
 signoff-vt-mix:

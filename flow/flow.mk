@@ -24,7 +24,8 @@ MACROS_txc_top := fakeregfile_64x64 fakeregfile_128x64
 # of the views alone, and the path classes script of its report alone.
 FLOW_VIEW_LIB := $(FLOW_ROOT)/lib/abstract.tcl $(FLOW_ROOT)/lib/timing_view.tcl
 FLOW_REPORT_LIB := $(FLOW_ROOT)/lib/path_classes.tcl
-FLOW_LIB := $(filter-out $(FLOW_VIEW_LIB) $(FLOW_REPORT_LIB),$(wildcard $(FLOW_ROOT)/lib/*.tcl)) $(FLOW_ROOT)/rules/tracks.tcl $(RULES_FILE)
+FLOW_SPARE_REPORT := $(FLOW_ROOT)/lib/spare_report.tcl
+FLOW_LIB := $(filter-out $(FLOW_VIEW_LIB) $(FLOW_REPORT_LIB) $(FLOW_SPARE_REPORT),$(wildcard $(FLOW_ROOT)/lib/*.tcl)) $(FLOW_ROOT)/rules/tracks.tcl $(RULES_FILE)
 
 # The slice views come from its finished layout. CI plans the top against
 # the placed slice instead.
@@ -78,7 +79,8 @@ $(FLOW_BUILD)/$(1)/floorplan.inputs: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_LIB) $(2
 $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.inputs
 	$$(call run_stage,$(1),floorplan,floorplan)
 
-$(FLOW_BUILD)/$(1)/place.inputs: $(FLOW_BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(FLOW_ROOT)/$(1)/place.tcl $(FLOW_ROOT)/scan/stitch.tcl
+$(FLOW_BUILD)/$(1)/place.inputs: $(FLOW_BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(FLOW_ROOT)/$(1)/place.tcl $(FLOW_ROOT)/scan/stitch.tcl \
+  $(FLOW_ROOT)/lib/spares.tcl
 $(FLOW_BUILD)/$(1)/place.odb: $(FLOW_BUILD)/$(1)/place.inputs
 	$$(call run_stage,$(1),place,place)
 
@@ -197,6 +199,19 @@ $(foreach stage,$(CLASS_STAGES),flow-classes-$(1)-$(stage)): flow-classes-$(1)-%
 endef
 
 $(foreach block,txc_slice txc_top,$(eval $(call path_classes,$(block))))
+
+# SPARE REPORT
+# Each block's finished layout against the spare groups that its place
+# stage fixed: every cell there and whole, inputs tied, outputs open, the
+# reach from every register, and the slack around each group.
+define spare_report
+.PHONY: flow-spares-$(1)
+flow-spares-$(1): $(FLOW_BUILD)/$(1)/finish.odb $(FLOW_SPARE_REPORT) $(FLOW_ROOT)/lib/spares.tcl $(FLOW_ROOT)/$(1)/setup.tcl
+	$$(call run_stage,$(1),../lib/spare_report,spares,SPARES_BLOCK=$(1))
+	@grep '^SPARES' $(FLOW_BUILD)/$(1)/spares.log | tail -2
+endef
+
+$(foreach block,txc_slice txc_top,$(eval $(call spare_report,$(block))))
 
 # SLICE TRACKS IN THE TOP FRAME
 $(FLOW_BUILD)/txc_top/slice_tracks.rpt: $(FLOW_BUILD)/txc_top/floorplan.odb $(RULES_FILE) $(FLOW_ROOT)/rules/rules.tcl

@@ -269,6 +269,17 @@ proc place_spare_groups {pitch_limit reach_limit} {
     incr added
   }
   global_connect
+
+  # PLACES
+  # The spare report holds the finished layout to this list.
+  set places [open [file join $::build_dir spares.place.tsv] w]
+  foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      puts $places [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]] \t]
+    }
+  }
+  close $places
   puts [format "SPARES %d groups (%d added for reach), %d cells, every row point within %.2f um of a group centre" \
     $group $added [expr {$group * [llength [join $::spare_rows]] / 2}] [dbu $worst]]
   return $group

@@ -12,6 +12,9 @@ set_placement_padding -masters $rules_padded_masters -left 1 -right 1
 # extracted wires at both corners, with margins. Sign-off found what the
 # flow's estimate had passed: one scan input 2.3 ps short of hold at FF
 # (run T2) and one path from tex_ready 1.5 ps short of setup at SS (run T3).
+# The hold repair and the ECO's routing after it took back up to 7 ps from
+# paths that setup repair had left at a 10 ps margin (l2_req_ready into the
+# miss table's request register, run C1), so setup is repaired to 20 ps.
 source [file join $flow_dir steps parasitics.tcl]
 time_on_extraction [file join $build_dir route.def] [file join $build_dir eco.spef]
 global_route -start_incremental
@@ -68,7 +71,7 @@ dict for {name level} [clock_net_levels] {
 if {[info exists ::env(FINISH_REPAIR_TCL)] && $::env(FINISH_REPAIR_TCL) ne ""} {
   source $::env(FINISH_REPAIR_TCL)
 }
-repair_setup_and_hold {-setup_margin 10} [list -hold_margin $hold_margin]
+repair_setup_and_hold {-setup_margin 20} [list -hold_margin $hold_margin]
 detailed_placement
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED

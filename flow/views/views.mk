@@ -21,7 +21,8 @@ VIEW_FLOW := $(abspath $(FLOW_BUILD))
 VIEW_SLICE_ABSTRACT := $(abspath $(SLICE_ABSTRACT_DIR))
 VIEW_RULES := $(abspath $(RULES_FILE))
 
-view_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) .v .spef .func.sdc .shift.sdc .pins)
+view_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) .v .spef .func.sdc .shift.sdc .pins \
+  .spares.tsv .spare_groups.tsv)
 
 # A flow file is current while the inputs listed for it still match.
 # Arguments: file, its list of inputs.
@@ -72,6 +73,15 @@ $(VIEWS_WORK)/$(1)/names.rpt: $(VIEWS_WORK)/$(1)/names.inputs
 	grep '^NAMES' $(VIEWS_WORK)/$(1)/names.log > $$@
 
 $(VIEWS_DIR)/$(1)/$(1).spef: $(VIEW_FLOW)/$(1)/finish.spef $(VIEW_FLOW)/$(1)/finish.odb $(VIEWS_WORK)/$(1)/names.rpt
+	$$(call view_copy,$$<,$(VIEW_FLOW)/$(1)/finish.odb,$(VIEW_FLOW)/$(1)/finish.inputs)
+
+# The spare list, each cell with its master and place, and each group with
+# the worst setup slack at the slow corner among the registers in its reach,
+# as the spare report wrote them from the finished layout.
+$(VIEWS_DIR)/$(1)/$(1).spares.tsv: $(VIEW_FLOW)/$(1)/spares.tsv $(VIEW_FLOW)/$(1)/finish.odb
+	$$(call view_copy,$$<,$(VIEW_FLOW)/$(1)/finish.odb,$(VIEW_FLOW)/$(1)/finish.inputs)
+
+$(VIEWS_DIR)/$(1)/$(1).spare_groups.tsv: $(VIEW_FLOW)/$(1)/spare_groups.tsv $(VIEW_FLOW)/$(1)/finish.odb
 	$$(call view_copy,$$<,$(VIEW_FLOW)/$(1)/finish.odb,$(VIEW_FLOW)/$(1)/finish.inputs)
 
 $(VIEWS_WORK)/$(1)/$(1).pins.inputs: $(VIEW_FLOW)/$(1)/finish.odb $(VIEWS_ROOT)/pins.tcl $(FLOW_ROOT)/lib/floorplan.tcl
