@@ -273,3 +273,39 @@ proc place_spare_groups {pitch_limit reach_limit} {
     $group $added [expr {$group * [llength [join $::spare_rows]] / 2}] [dbu $worst]]
   return $group
 }
+
+# SPARE CELLS IN A DATABASE
+# A cell named spare_g<group>_<cell> is a spare when it is one of the
+# group's cells and every signal pin it has connected is on the group's
+# tie net, the tie cell's output included. Returns an empty string for a
+# spare, or what makes a cell of that name no spare.
+proc spare_cell_fault {inst} {
+  set name [$inst getName]
+  if {![regexp {^spare_g([0-9]+)_([a-z]+[0-9]*)$} $name -> group cell]} {
+    return "$name is not named as a spare cell"
+  }
+  set kinds [dict create {*}[join $::spare_rows]]
+  if {![dict exists $kinds $cell]} {
+    return "$name is no cell of a spare group"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne "[dict get $kinds $cell]$::spare_master_suffix"} {
+    return "$name is a $master"
+  }
+  set tie spare_g${group}_tie
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal] && $cell ne "tie"} {
+      if {$net ne "NULL"} {
+        return "$name/$pin drives [$net getName]"
+      }
+    } elseif {$net eq "NULL" || [$net getName] ne $tie} {
+      return "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not $tie"
+    }
+  }
+  return ""
+}

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. lib spares.tcl]
+
 # SCAN CHAINS BY LOCATION
 # Flops are cut into vertical stripes, one chain each, west to east. Each
 # chain runs north along the west half of its stripe and back south along
@@ -117,10 +119,22 @@ proc scan_stitch {flops in_port out_port indices sync_patterns report} {
   close $out
 }
 
+# Spare flops stay off the chains. A cell that bears a spare's name but is
+# wired into the logic stops the stitch, since it would leave a functional
+# flop off every chain.
 proc scan_flops {exclude_patterns} {
   set flops {}
+  set spares 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match spare_g* [$inst getName]]} {
+      set fault [spare_cell_fault $inst]
+      if {$fault ne ""} {
+        error "scan flop $fault"
+      }
+      incr spares
       continue
     }
     set excluded 0
@@ -133,6 +147,7 @@ proc scan_flops {exclude_patterns} {
       lappend flops $inst
     }
   }
+  puts "SCAN [llength $flops] flops for the chains, $spares spare flops left out"
   return $flops
 }
 
