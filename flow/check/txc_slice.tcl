@@ -1,3 +1,5 @@
+source [file join $flow_dir lib spares.tcl]
+
 # BUFFER TREES
 # Repair may put buffers or inverter pairs on a scan net, clock inverters
 # among them, so cells are told apart by their Liberty function and not by
@@ -106,19 +108,27 @@ proc check_floorplan {} {
   global width height
   # OUTLINE AND UTILIZATION
   # Starting utilization counts the cells as synthesized, scan flops included,
-  # and the macros, over the core. Taps are left out.
+  # and the macros, over the core. Taps and spare cells are left out, and
+  # the spares' share is given beside it.
   set core [[ord::get_db_block] getCoreArea]
   set core_area [expr {[dbu [$core dx]] * [dbu [$core dy]]}]
   set cell_area 0.0
+  set spare_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [string match TAPCELL* [$master getName]]} {
       continue
     }
-    set cell_area [expr {$cell_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    if {[string match spare_g* [$inst getName]] && [spare_cell_fault $inst] eq ""} {
+      set spare_area [expr {$spare_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
   set utilization [expr {$cell_area / $core_area}]
-  verdict utilization [near $utilization 0.52 0.01] [format "%.3f of %.1f um2" $utilization $core_area]
+  verdict utilization [near $utilization 0.52 0.01] \
+    [format "%.3f of %.1f um2, spare cells %.2f%% of the core beside it" $utilization $core_area [expr {100.0 * $spare_area / $core_area}]]
   verdict outline_ratio [near [expr {$width / $height}] 1.5 0.02] [format "%.3f x %.3f" $width $height]
   verdict outline_grid [expr {[on_grid $width 1.728] && [on_grid $height 0.27]}] "width on 1.728, height on 0.27"
 }
@@ -287,6 +297,43 @@ proc check_place {} {
   verdict reserved_tracks_closed [expr {$open_reserved == 0 && $obstructions == [llength $reserved]}] \
   "[llength $reserved] reserved M6 tracks, $open_reserved still routable, $obstructions obstructions"
 
+  # SPARE GROUPS
+  # Every group complete, its cells wired as spares, and their share of the
+  # core beside the placed utilization.
+  set groups [dict create]
+  set spare_area 0.0
+  set false_spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_g* [$inst getName]]} {
+      continue
+    }
+    set fault [spare_cell_fault $inst]
+    if {$fault ne ""} {
+      lappend false_spares $fault
+      continue
+    }
+    regexp {^spare_g([0-9]+)_} [$inst getName] -> group
+    dict incr groups $group
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  }
+  set group_size [expr {[llength [join $::spare_rows]] / 2}]
+  set incomplete 0
+  dict for {group cells} $groups {
+    if {$cells != $group_size} {
+      incr incomplete
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {[dbu [$core dx]] * [dbu [$core dy]]}]
+  set spare_cells [tcl::mathop::+ 0 {*}[dict values $groups]]
+  set detail [format "%d groups, %d cells, %d incomplete, spare cells %.2f%% of the core beside a utilization of %.3f" \
+    [dict size $groups] $spare_cells $incomplete [expr {100.0 * $spare_area / $core_area}] [core_utilization]]
+  if {[llength $false_spares] > 0} {
+    append detail ", [llength $false_spares] named as spares and wired as logic: [lrange $false_spares 0 2]"
+  }
+  verdict spare_groups [expr {[dict size $groups] > 0 && $incomplete == 0 && [llength $false_spares] == 0}] $detail
+
   # SCAN CHAINS
   # Each chain runs from scan_in[i] through SI and QN of its flops to
   # scan_out[i], through any buffers that repair put on the way. Every scan
@@ -326,26 +373,41 @@ proc check_place {} {
     }
     lappend lengths $length
   }
+  # Spare flops are the one class allowed off the chains and off scan_en.
+  # A flop named as a spare but wired into the logic counts as off its chain.
   set scan_flops 0
   set free_flops 0
-  set enable_ok 1
+  set spare_flops 0
+  set false_spares {}
+  set enable_misses 0
   set enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match SDFH* $name]} {
+      if {[string match spare_g* [$inst getName]]} {
+        set fault [spare_cell_fault $inst]
+        if {$fault eq ""} {
+          incr spare_flops
+          continue
+        }
+        lappend false_spares $fault
+      }
       incr scan_flops
       if {![dict exists $chained [$inst getName]]} {
         incr free_flops
       }
       if {[buffered_driver [[$inst findITerm SE] getNet]] ne $enable_net} {
-        set enable_ok 0
+        incr enable_misses
       }
     } elseif {[string match DFF* $name]} {
       incr free_flops
     }
   }
   set balanced [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
-  verdict scan_chains [expr {$chain_ok && $balanced && $free_flops == 0 && [llength $lengths] == 8}] \
-  "lengths $lengths, $scan_flops scan flops, $free_flops off chains"
-  verdict scan_enable $enable_ok "every SE on scan_en"
+  set detail "lengths $lengths, $scan_flops scan flops, $free_flops off chains, $spare_flops spare flops left out"
+  if {[llength $false_spares] > 0} {
+    append detail ", [llength $false_spares] named as spares and wired as logic: [lrange $false_spares 0 2]"
+  }
+  verdict scan_chains [expr {$chain_ok && $balanced && $free_flops == 0 && [llength $false_spares] == 0 && [llength $lengths] == 8}] $detail
+  verdict scan_enable [expr {$enable_misses == 0}] "$enable_misses SE pins of scan flops off scan_en, $spare_flops spare flops' SE on their tie nets"
 }
