@@ -141,11 +141,47 @@ foreach {side check} {max setup min hold} {
   }
   puts "SDC $level $role $corners worst $check [ps $worst] ps over [dict size $pins] endpoints"
 }
+
+# SETUP CHECKS
+# Spare cells have every input on their group's tie net, so their flops
+# are unclocked. A listed pin of a spare cell on that net is left out and
+# counted. Every other item is kept, and so is a warning whose count
+# differs from the items listed under it.
 tee -variable setup_messages -quiet {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
-foreach line [split $setup_messages \n] {
-  if {[string trim $line] ne ""} {
-    puts $out "check [string trim $line]"
+set spare_pins 0
+set warning ""
+set announced 0
+set listed 0
+proc close_warning {} {
+  if {$::warning ne "" && $::listed != $::announced} {
+    puts $::out "check $::warning lists $::listed items"
   }
 }
+foreach line [split $setup_messages \n] {
+  set item [string trim $line]
+  if {$item eq ""} {
+    continue
+  }
+  if {[regexp {^Warning: There (?:is|are) ([0-9]+) } $item -> count]} {
+    close_warning
+    set warning $item
+    set announced $count
+    set listed 0
+    continue
+  }
+  incr listed
+  if {$warning ne "" && [regexp {^spare_g([0-9]+)_[a-z0-9]+/[A-Z0-9]+$} $item -> group]} {
+    # A pin on no net gives a null net object, which has no name.
+    set net [get_nets -quiet -of_objects [get_pins -quiet $item]]
+    if {[llength $net] == 1 && ![catch {get_full_name $net} net_name] && $net_name eq "spare_g${group}_tie"} {
+      incr spare_pins
+      continue
+    }
+  }
+  puts $out "check [expr {$warning eq "" ? $item : "[lindex [split $warning .] 0]: $item"}]"
+}
+close_warning
+puts $out "spare $spare_pins"
+puts "SDC $level $role $corners left out $spare_pins pins of spare cells"
 close $out
 file rename -force $::env(VIEW_TIMES).tmp $::env(VIEW_TIMES)

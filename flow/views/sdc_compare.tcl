@@ -12,7 +12,7 @@ set tolerance 1.0
 # TIMES FILES
 proc read_times {path} {
   set source [open $path]
-  set times [dict create session {} worst {} ends {} checks {}]
+  set times [dict create session {} worst {} ends {} checks {} spare {}]
   foreach line [split [read $source] \n] {
     switch -- [lindex $line 0] {
       session {
@@ -34,6 +34,12 @@ proc read_times {path} {
       check {
         dict lappend times checks [lrange $line 1 end]
       }
+      spare {
+        if {[dict get $times spare] ne "" || ![string is integer -strict [lindex $line 1]] || [llength $line] != 2} {
+          error "sdc compare: unreadable or second count of spare pins in $path: $line"
+        }
+        dict set times spare [lindex $line 1]
+      }
       "" {}
       default {
         error "sdc compare: unreadable line in $path: $line"
@@ -48,6 +54,9 @@ proc read_times {path} {
   }
   if {[llength [dict get $times session]] != 3} {
     error "sdc compare: $path names no session"
+  }
+  if {[dict get $times spare] eq ""} {
+    error "sdc compare: $path gives no count of spare pins left out of its setup checks"
   }
   return $times
 }
@@ -90,14 +99,18 @@ foreach {project_path handoff_path} $pairs {
         incr added
       }
     }
-    lappend rows [format "%-10s %-6s %-6s %10.3f %10.3f %8.3f %8d %8.3f %6d %6d %6d" $level $corner $check \
-      $want $have $difference [dict size $ends] $widest $apart $missing $added]
+    lappend rows [format "%-10s %-6s %-6s %10.3f %10.3f %8.3f %8d %8.3f %6d %6d %6d %6d" $level $corner $check \
+      $want $have $difference [dict size $ends] $widest $apart $missing $added [dict get $handoff spare]]
     if {abs($difference) > $tolerance} {
       lappend faults "$level $corner worst $check [format %.3f $have] ps against [format %.3f $want] ps"
     }
     if {$apart || $missing || $added} {
       lappend faults "$level $corner $check: $apart endpoints more than $tolerance ps apart, $missing untimed, $added timed only by the written file"
     }
+  }
+  # Spare cells' pins are left out of both setup checks, and alike.
+  if {[dict get $project spare] != [dict get $handoff spare]} {
+    lappend faults "$level $corner spare pins left out: [dict get $handoff spare] on the written file, [dict get $project spare] on the project's constraints"
   }
   foreach finding [dict get $handoff checks] {
     lappend faults "$level $corner check_setup on the written file: $finding"
@@ -109,7 +122,7 @@ foreach {project_path handoff_path} $pairs {
 
 set report [open $report_path.tmp w]
 puts $report "Written constraints against the project's, slack in ps"
-puts $report [format "%-10s %-6s %-6s %10s %10s %8s %8s %8s %6s %6s %6s" level corner check project written change \
-  endpoints widest apart untimed added]
+puts $report [format "%-10s %-6s %-6s %10s %10s %8s %8s %8s %6s %6s %6s %6s" level corner check project written change \
+  endpoints widest apart untimed added spares]
 puts $report [join $rows \n]
 close_report $report $report_path $faults
