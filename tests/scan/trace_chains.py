@@ -264,6 +264,7 @@ class Design:
         self.drivers = {}
         self.memo = {}
         self.pins = {}
+        self.false_spares = []
 
     def cell_kind(self, cell):
         """buffer, inverter, scan, flop, other for a library module."""
@@ -393,20 +394,29 @@ class Design:
         self.memo[key] = (flops, inversions, net, cells)
         return self.memo[key]
 
-    def all_flops(self, name, prefix=""):
-        """Every flop below a module: (path, scan or flop)."""
+    def all_flops(self, name, spare=None, prefix=""):
+        """Every flop below a module: (path, scan, flop or spare). A flop whose name matches spare
+        is a spare when every pin it has connected is on its group's net spare_g<group>_tie."""
         module = self.modules[name]
         found = []
-        for cell, instance, _ in module.instances:
+        for cell, instance, pins in module.instances:
             child = self.modules.get(cell)
             if child is None:
                 raise TraceError(f"{name}: no model or netlist for {cell} ({instance})")
             if not child.is_library:
-                found.extend(self.all_flops(cell, f"{prefix}{instance}/"))
+                found.extend(self.all_flops(cell, spare, f"{prefix}{instance}/"))
                 continue
             kind = self.cell_kind(cell)[0]
-            if kind in ("scan", "flop"):
-                found.append((prefix + instance, kind))
+            if kind not in ("scan", "flop"):
+                continue
+            named = spare.fullmatch(instance) if spare else None
+            if named:
+                nets = {bit for expression in pins.values() if expression for bit in expand(module, expression)}
+                if nets == {f"spare_g{named.group(1)}_tie"}:
+                    kind = "spare"
+                else:
+                    self.false_spares.append(f"{prefix}{instance} is named as a spare and is on {sorted(map(str, nets))[:4]}")
+            found.append((prefix + instance, kind))
         return found
 
 
@@ -419,6 +429,7 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--off-chain", action="append", default=[],
                         help="regular expression of flops allowed off the chains")
+    parser.add_argument("--spare", help="regular expression of spare cells' names, its first group the spare group")
     parser.add_argument("--table", required=True, help="index, length and inversion of each chain")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -457,8 +468,11 @@ def main():
             chains.append((index, flops, inversions % 2, cells))
 
         # FLOPS OFF THE CHAINS
+        # Spare flops are off the chains by design and are counted apart.
         allowed = [re.compile(pattern) for pattern in args.off_chain]
-        off_chain = [(path, kind) for path, kind in design.all_flops(args.top) if path not in on_chain]
+        flops = design.all_flops(args.top, re.compile(args.spare) if args.spare else None)
+        spares = [path for path, kind in flops if kind == "spare"]
+        off_chain = [(path, kind) for path, kind in flops if kind != "spare" and path not in on_chain]
         unexplained = [path for path, kind in off_chain
                        if kind == "scan" or not any(pattern.search(path) for pattern in allowed)]
     except (TraceError, ValueError, KeyError, IndexError) as error:
@@ -476,10 +490,14 @@ def main():
             print(f"TRACE {line}")
         for path, kind in off_chain:
             report.write(f"off chain {kind} {path}\n")
-    print(f"TRACE chains {len(chains)} flops {len(on_chain)} off chain {len(off_chain)}")
+        for path in spares:
+            report.write(f"spare {path}\n")
+    print(f"TRACE chains {len(chains)} flops {len(on_chain)} off chain {len(off_chain)} spare {len(spares)}")
     for path in unexplained:
         print(f"TRACE FAIL flop on no chain: {path}", file=sys.stderr)
-    return 1 if unexplained else 0
+    for fault in design.false_spares:
+        print(f"TRACE FAIL {fault}", file=sys.stderr)
+    return 1 if unexplained or design.false_spares else 0
 
 
 if __name__ == "__main__":
