@@ -17,6 +17,10 @@ KIT_CELL = re.compile(r"^(\w+?)_ASAP7_75t_([A-Za-z]+)$")
 # are listed apart and are not cells of the Vt mix. Tie cells drive nets and count.
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MACRO = re.compile(r"^(fakeram\w*|fakeregfile\w*)$")
+# Spare cells have every connected pin on their group's tie net. They are counted apart, not as
+# cells of the mix, so they never dilute the SLVT share.
+SPARE = re.compile(r"^spare_g(\d+)_[a-z]+\d*$")
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
 # NETLIST PARSING
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
@@ -27,7 +31,7 @@ INSTANCE = re.compile(r"^([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$
 
 
 def read_netlist(path, failures):
-    """{module: [(master, instance)]}; statements that are neither a declaration nor an instance fail."""
+    """{module: [(master, instance, nets)]}; statements that are neither a declaration nor an instance fail."""
     text = COMMENT.sub(lambda match: re.sub(r"[^\n]", " ", match.group()), Path(path).read_text())
     text = re.sub(r"\bendmodule\b", "endmodule;", text)
     modules = {}
@@ -56,7 +60,8 @@ def read_netlist(path, failures):
             continue
         instance = INSTANCE.match(statement)
         if instance:
-            modules[current].append((instance.group(1), instance.group(2)))
+            nets = {net for _, net in PIN.findall(instance.group(3)) if net}
+            modules[current].append((instance.group(1), instance.group(2), nets))
         else:
             failures.append(f"{path}:{start}: unparsed statement: {' '.join(statement.split())[:80]}")
     if current is not None:
@@ -67,15 +72,15 @@ def read_netlist(path, failures):
 
 
 def count_level(path, top, failures):
-    """Cells by flavor, physical-only cells by flavor, macros and slice copies below top, hierarchy flattened."""
+    """Cells, physical-only and spare cells by flavor, macros and slice copies below top, hierarchy flattened."""
     modules = read_netlist(path, failures)
-    tally = {"cells": Counter(), "physical": Counter(), "macros": Counter(), "slices": 0}
+    tally = {"cells": Counter(), "physical": Counter(), "spares": Counter(), "macros": Counter(), "slices": 0}
     if top not in modules:
         failures.append(f"{path}: no module {top}")
         return tally
 
     def visit(module, copies, trail):
-        for master, name in modules[module]:
+        for master, name, nets in modules[module]:
             if master == SLICE and top == TOP:
                 tally["slices"] += copies
                 continue
@@ -92,6 +97,11 @@ def count_level(path, top, failures):
                     failures.append(f"{path}: {name} has master {master} of no known flavor")
                 elif PHYSICAL_ONLY.match(master):
                     tally["physical"][flavor] += copies
+                elif (spare := SPARE.match(name)) and nets == {f"spare_g{spare.group(1)}_tie"}:
+                    tally["spares"][flavor] += copies
+                elif spare:
+                    failures.append(f"{path}: {name} is named as a spare cell and is on {sorted(nets)[:4]}")
+                    tally["cells"][flavor] += copies
                 else:
                     tally["cells"][flavor] += copies
             elif MACRO.match(master):
@@ -134,8 +144,8 @@ for level, path in ((SLICE, options.slice), (TOP, options.top)):
 if SLICE in levels and TOP in levels:
     if levels[TOP]["slices"] != SLICE_COPIES:
         failures.append(f"{TOP}: {levels[TOP]['slices']} instances of {SLICE}, where the floorplan places {SLICE_COPIES}")
-    overall = {"cells": Counter(), "physical": Counter(), "macros": Counter(), "slices": 0}
-    for key in ("cells", "physical", "macros"):
+    overall = {"cells": Counter(), "physical": Counter(), "spares": Counter(), "macros": Counter(), "slices": 0}
+    for key in ("cells", "physical", "spares", "macros"):
         for flavor, number in levels[SLICE][key].items():
             overall[key][flavor] += SLICE_COPIES * number
         overall[key].update(levels[TOP][key])
@@ -145,23 +155,24 @@ if SLICE in levels and TOP in levels:
 say(f"VT MIX  SLVT at most {SLVT_LIMIT_PERCENT:g} % of cells, at each level and overall")
 say(f"netlists  {SLICE} {options.slice}  {TOP} {options.top}")
 say("cells are the kit's logic cells, ties and clock cells included; tap, fill and decap cells")
-say(f"are counted apart, and macros and {SLICE} copies are not cells")
+say(f"are counted apart, and so are spare cells (spare_g*); macros and {SLICE} copies are not cells")
 say()
-say(f"{'level':<10}{'cells':>8}{'SLVT':>8}{'SLVT %':>8}{'LVT':>8}{'RVT':>8}{'physical':>10}{'macros':>8}")
+say(f"{'level':<10}{'cells':>8}{'SLVT':>8}{'SLVT %':>8}{'LVT':>8}{'RVT':>8}{'physical':>10}{'spares':>8}{'macros':>8}")
 for level, tally in levels.items():
     cells = sum(tally["cells"].values())
     slvt = tally["cells"]["SLVT"]
     macros = sum(tally["macros"].values()) + tally["slices"]
     say(f"{level:<10}{cells:>8}{slvt:>8}{percent(slvt, cells):>8.2f}{tally['cells']['LVT']:>8}"
-        f"{tally['cells']['RVT']:>8}{sum(tally['physical'].values()):>10}{macros:>8}")
+        f"{tally['cells']['RVT']:>8}{sum(tally['physical'].values()):>10}{sum(tally['spares'].values()):>8}{macros:>8}")
 say()
 for level, tally in levels.items():
     physical = ", ".join(f"{flavor} {tally['physical'][flavor]}" for flavor in FLAVORS.values())
+    spares = ", ".join(f"{flavor} {tally['spares'][flavor]}" for flavor in FLAVORS.values())
     macros = dict(sorted(tally["macros"].items()))
     if tally["slices"]:
         macros[SLICE] = tally["slices"]
     listed = ", ".join(f"{master} x{number}" for master, number in macros.items()) or "none"
-    say(f"{level:<10}physical-only {physical}; macros {listed}")
+    say(f"{level:<10}physical-only {physical}; spares {spares}; macros {listed}")
 if "overall" in levels:
     say(f"{'overall':<10}is {SLICE_COPIES} copies of {SLICE} and {TOP} without its slices")
 say()
