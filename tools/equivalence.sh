@@ -49,6 +49,11 @@ boxes=()
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl[@]}") > "$work/ref.log" 2>&1 || {
   tail -20 "$work/ref.log"; exit 1; }
 
+# NETLIST COPY
+# Spare cells (spare_g<group>_<cell>, every connected pin on the group's net spare_g<group>_tie) are
+# unread by design and leave the copy with their tie nets. A cell of that name wired otherwise is
+# refused. eqcheck lets an unread register pass when registers are free, so any other register whose
+# outputs nothing reads is refused here, whatever the claim.
 python3 - "$netlist" "$work/in/net.v" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
@@ -59,6 +64,54 @@ text = text[:header.start(1)] + kept + text[header.end(1):]
 text, count = re.subn(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text)
 if count != 1:
     sys.exit("equivalence: scan_out is not declared once as an output in the netlist")
+
+instance = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)\s*\((\s*\..*?)\);[ \t]*\n", re.S | re.M)
+pin = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+spares = []
+faults = []
+for match in instance.finditer(text):
+    name = match[2]
+    if not name.startswith("spare_g"):
+        continue
+    group = re.fullmatch(r"spare_g(\d+)_[a-z]+\d*", name)
+    nets = {net for _, net in pin.findall(match[3]) if net}
+    if group is None or nets != {f"spare_g{group[1]}_tie"}:
+        faults.append(f"{name} ({match[1]}) is named as a spare cell and is on {sorted(nets)[:4]}")
+    else:
+        spares.append((match.span(), match[1], group[1]))
+if faults:
+    sys.exit("equivalence: " + "\n  ".join(faults))
+for (begin, end), _, _ in reversed(spares):
+    text = text[:begin] + text[end:]
+groups = {group for _, _, group in spares}
+text, ties = re.subn(r"^[ \t]*wire[ \t]+spare_g(\d+)_tie[ \t]*;[ \t]*\n", lambda m: "" if m[1] in groups else m[0], text, flags=re.M)
+left = sorted(set(re.findall(r"\bspare_g\d+_tie\b", text)))
+if left:
+    sys.exit(f"equivalence: tie nets of spare cells are still used: {left[:4]}")
+flops = sum(1 for _, master, _ in spares if master.startswith("SDF"))
+print(f"equivalence: removed {len(spares)} spare cells ({flops} flops) of {len(groups)} groups and {ties} tie nets")
+
+# Unread registers. A net is read where another pin or an assign names it, or where it is a port.
+outputs = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", text, re.M))
+uses = {}
+for match in instance.finditer(text):
+    for _, net in pin.findall(match[3]):
+        uses[net] = uses.get(net, 0) + 1
+for match in re.finditer(r"^\s*assign\s+(.*?);", text, re.S | re.M):
+    for net in re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?", match[1]):
+        uses[net] = uses.get(net, 0) + 1
+unread = []
+for match in instance.finditer(text):
+    if not re.match(r"(SDF|DFF|ASYNC_DFF|DHL|DLL)", match[1]):
+        continue
+    read = False
+    for name, net in pin.findall(match[3]):
+        if name in ("Q", "QN") and net and (uses.get(net, 0) > 1 or net.split("[")[0] in outputs):
+            read = True
+    if not read:
+        unread.append(match[2])
+if unread:
+    sys.exit(f"equivalence: registers read by nothing: {len(unread)}, {unread[:4]}")
 open(sys.argv[2], "w").write(text)
 EOF
 
