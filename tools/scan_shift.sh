@@ -65,7 +65,9 @@ python3 tests/scan/cell_models.py --kit "$kit" --out "$work/cells/derived.v" "${
 
 # CHAINS FROM THE NETLIST
 # Each scan_out is traced back through buffers, inverters and scan flops to
-# its scan_in. Only the reset synchronizers may stand off the chains.
+# its scan_in. Only the reset synchronizers and the spare flops may stand
+# off the chains. A spare flop has every pin on its group's tie net, and is
+# counted apart.
 libraries=()
 while read -r model; do
   libraries+=(--library "$model")
@@ -75,11 +77,14 @@ for netlist in "${netlists[@]}"; do
   netlist_options+=(--netlist "$netlist")
 done
 python3 tests/scan/trace_chains.py --top "$level" "${libraries[@]}" "${netlist_options[@]}" \
-  --off-chain 'u_(reset_)?sync\.stage_q\[[0-2]\]' \
+  --off-chain 'u_(reset_)?sync\.stage_q\[[0-2]\]' --spare 'spare_g([0-9]+)_[a-z]+[0-9]*' \
   --table "$work/chains.txt" --report "$work/chains.rpt" > "$work/trace.log" 2>&1 \
   || { cat "$work/trace.log" >&2; fail "chains could not be traced"; }
 traced=$(wc -l < "$work/chains.txt")
 [[ $traced -eq $chains ]] || fail "traced $traced chains, expected $chains"
+spares=$(sed -n 's/^TRACE chains .* spare \([0-9][0-9]*\)$/\1/p' "$work/trace.log")
+[[ $spares =~ ^[0-9]+$ ]] || fail "no count of spare flops in $work/trace.log"
+echo "SCAN $level spare flops off the chains $spares"
 
 # SHIFT
 status=0
