@@ -84,6 +84,14 @@ for netlist in "${netlists[@]}"; do
 done
 netlists=("${copies[@]}")
 
+# SPARE FLOPS
+# Their CLK is on a tie-low net and QN is open, so they stay unknown and
+# nothing reads them. They are counted and left in the simulation.
+if [[ ${#netlists[@]} -gt 0 ]]; then
+  spares=$(cat "${netlists[@]}" | grep -cE '^[[:space:]]*SDF[A-Za-z0-9_]+[[:space:]]+spare_g[0-9]+_flop[0-9]+[[:space:]]*\(' || true)
+  echo "RESET $level $mode note spare flops in the netlist files $spares, unclocked and unread"
+fi
+
 # CELL MODELS
 # The RTL's clock gates and the netlists name kit cells; flavours the kit
 # has no model of are derived at run time into the work folder.
