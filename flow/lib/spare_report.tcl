@@ -101,7 +101,7 @@ dict for {group cells} $groups {
       }
       set net [$iterm getNet]
       set pin "[$inst getName]/[$mterm getName]"
-      if {[$mterm getIoType] eq "INPUT" || $cell eq "tie"} {
+      if {[$mterm getIoType] eq "INPUT" || $cell eq "tielo"} {
         if {$net eq "NULL" || [$net getName] ne $tie_name} {
           fault "$pin is not on $tie_name"
         }

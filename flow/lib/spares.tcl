@@ -2,9 +2,11 @@
 # One group holds these cells in three rows, all LVT, with every input on
 # the group's own tie-low net and every output open. Cells in a row stand
 # two sites apart, which gives each cell with five or more signal pins its
-# site of padding. A group is named spare_g<group>_<cell>.
+# site of padding. A group is named spare_g<group>_<cell>, and its tie net
+# spare_g<group>_tie. The tie cell is tielo, since a netlist cannot give a
+# cell and a net the same name (sign-off's netlist reader stops on it).
 set spare_rows {
-  {flop0 SDFHx1 tie TIELOx1 inv0 INVx2 inv1 INVx2 nand0 NAND2x1}
+  {flop0 SDFHx1 tielo TIELOx1 inv0 INVx2 inv1 INVx2 nand0 NAND2x1}
   {flop1 SDFHx1 buf0 BUFx4 nand1 NAND2x1 nor0 NOR2x1}
   {nor1 NOR2x1 aoi0 AOI22x1 oai0 OAI22x1 xor0 XOR2x1}
 }
@@ -310,7 +312,7 @@ proc spare_cell_fault {inst} {
     }
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
-    if {[$iterm isOutputSignal] && $cell ne "tie"} {
+    if {[$iterm isOutputSignal] && $cell ne "tielo"} {
       if {$net ne "NULL"} {
         return "$name/$pin drives [$net getName]"
       }
