@@ -19,9 +19,13 @@ FLAT_MACROS := fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64 fakeregfile_6
 FLAT_PLATFORM_DIR ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 FLAT_THREADS := 4
 FLAT_TIME_LIMIT := 1800
-# Mean core_clk insertion in func that the chip's tree is balanced to, in ps
-FLAT_MEAN_INSERTION_SS := 355
-FLAT_MEAN_INSERTION_FF := 212
+# Mean core_clk arrival in func, in ps. The balance point, from which the
+# port budgets count, is the mean over the top's own registers and RAMs. The
+# whole block's mean over every level is held to release 1.1's.
+FLAT_BALANCE_POINT_SS := 355
+FLAT_BALANCE_POINT_FF := 212
+FLAT_BLOCK_INSERTION_SS := 349.3
+FLAT_BLOCK_INSERTION_FF := 207.1
 FLAT_MEAN_TOLERANCE := 10
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
@@ -34,7 +38,8 @@ define flat_session
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  FLAT_TOP_SPEF=$(subst %,$(2),$(FLAT_TOP_SPEF)) FLAT_SLICE_SPEF=$(subst %,$(2),$(FLAT_SLICE_SPEF)) \
 	  FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_MACROS="$(FLAT_MACROS)" \
-	  FLAT_MEAN_INSERTION=$(FLAT_MEAN_INSERTION_$(2)) FLAT_MEAN_TOLERANCE=$(FLAT_MEAN_TOLERANCE) \
+	  FLAT_BALANCE_POINT=$(FLAT_BALANCE_POINT_$(2)) FLAT_BLOCK_INSERTION=$(FLAT_BLOCK_INSERTION_$(2)) \
+	  FLAT_MEAN_TOLERANCE=$(FLAT_MEAN_TOLERANCE) \
 	  timeout $(FLAT_TIME_LIMIT) $(PNR) -threads $(FLAT_THREADS) checks/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
 	  echo $$? > $(FLAT_DIR)/$(1)_$(2).status; \
 	  grep '^FLAT ' $(FLAT_DIR)/$(1)_$(2).log || echo "FLAT $(1) $(2) error no result FAIL"

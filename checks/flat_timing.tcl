@@ -77,6 +77,23 @@ proc spread {arrivals} {
   expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
 }
 
+# Mean arrival over a set of clock pins, judged against its target in func
+proc judge_mean {name arrivals target} {
+  set count [dict size $arrivals]
+  if {!$count} {
+    error "no core_clk clock pin for $name"
+  }
+  set mean [expr {[::tcl::mathop::+ {*}[dict values $arrivals]] / $count}]
+  if {$::mode ne "func"} {
+    note $name [format "%.1f ps over %d clock pins" [expr {$mean * 1e12}] $count]
+    return
+  }
+  set difference [expr {$mean - $target}]
+  judge $name [format %.1f [expr {$mean * 1e12}]] ps [expr {abs($difference) <= $::insertion_tolerance}]
+  note ${name}_target [format "%.1f ps difference %+.1f ps tolerance %.1f ps over %d clock pins" \
+    [expr {$target * 1e12}] [expr {$difference * 1e12}] [expr {$::insertion_tolerance * 1e12}] $count]
+}
+
 if {[catch {
 
   # INPUTS
@@ -97,17 +114,21 @@ if {[catch {
   }
   note inputs $top_netlist $slice_netlist $top_spef $slice_spef $sdc
 
-  # INSERTION TARGET
+  # INSERTION TARGETS
   # The chip's tree is balanced to the functional clock, so only func is judged.
   if {$mode eq "func"} {
-    foreach name {FLAT_MEAN_INSERTION FLAT_MEAN_TOLERANCE} {
+    foreach name {FLAT_BALANCE_POINT FLAT_BLOCK_INSERTION FLAT_MEAN_TOLERANCE} {
       set value [expr {[info exists ::env($name)] ? $::env($name) : ""}]
       if {![regexp {^[0-9]+(\.[0-9]+)?$} $value]} {
         error "$name is '$value', not a figure in ps"
       }
     }
-    set insertion_target [expr {$::env(FLAT_MEAN_INSERTION) * 1e-12}]
+    set balance_target [expr {$::env(FLAT_BALANCE_POINT) * 1e-12}]
+    set block_target [expr {$::env(FLAT_BLOCK_INSERTION) * 1e-12}]
     set insertion_tolerance [expr {$::env(FLAT_MEAN_TOLERANCE) * 1e-12}]
+  } else {
+    set balance_target ""
+    set block_target ""
   }
 
   # LIBRARIES
@@ -330,20 +351,10 @@ if {[catch {
   note core_skew_pins $earliest $latest
 
   # CORE CLOCK INSERTION
-  # Mean over the pins of the skew
-  set pin_count [dict size $arrivals]
-  if {!$pin_count} {
-    error "no core_clk clock pin for the mean insertion"
-  }
-  set mean [expr {[::tcl::mathop::+ {*}[dict values $arrivals]] / $pin_count}]
-  if {$mode eq "func"} {
-    set difference [expr {$mean - $insertion_target}]
-    judge core_mean_insertion [format %.3f [expr {$mean * 1e9}]] ns [expr {abs($difference) <= $insertion_tolerance}]
-    note core_mean_insertion_target [format "%.3f ns difference %+.3f ns tolerance %.3f ns over %d pins" \
-      [expr {$insertion_target * 1e9}] [expr {$difference * 1e9}] [expr {$insertion_tolerance * 1e9}] $pin_count]
-  } else {
-    note core_mean_insertion [format "%.3f ns over %d pins" [expr {$mean * 1e9}] $pin_count]
-  }
+  # The balance point over the top's own registers and RAMs, outside the
+  # slices, and the mean over the pins of the skew at every level
+  judge_mean core_balance_point_top [expr {[dict exists $by_level top] ? [dict get $by_level top] : {}}] $balance_target
+  judge_mean core_mean_insertion_block $arrivals $block_target
 
   # RING CLOCK SKEW
   set ring_arrivals [register_arrivals [lindex [get_clocks ring_clk] 0]]
