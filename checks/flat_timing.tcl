@@ -294,13 +294,22 @@ if {[catch {
   }
 
   # CLOCKED REGISTERS
+  # Spare flops (spare_g*) have every input tied low, clock included, so they
+  # are left out and counted.
   set unclocked {}
+  set spare_pins 0
   foreach pin [all_registers -clock_pins] {
-    if {![llength [get_property $pin clocks]]} {
+    if {[llength [get_property $pin clocks]]} {
+      continue
+    }
+    if {[string match spare_g* [get_property [$pin instance] name]]} {
+      incr spare_pins
+    } else {
       lappend unclocked [get_full_name $pin]
     }
   }
   judge unclocked_registers [llength $unclocked] pins [expr {![llength $unclocked]}]
+  note unclocked_spare_registers_left_out $spare_pins pins
   foreach name [lrange $unclocked 0 9] {
     note unclocked_register $name
   }
