@@ -40,11 +40,14 @@ endef
 %.inputs: content-force
 	$(content_sums)
 
-# The flow reads the synthesized netlists and the functional constraints.
+# The flow reads the synthesized netlists and the functional constraints,
+# and its stages time the shift constraints too.
 NETLIST_txc_slice := $(SYNTH_DIR)/txc_slice/synth.v
 NETLIST_txc_top := $(SYNTH_DIR)/txc_top/synth.v
 SDC_txc_slice := $(call grade_sdc,txc_slice,func,$(GRADE))
 SDC_txc_top := $(call grade_sdc,txc_top,func,$(GRADE))
+SHIFT_SDC_txc_slice := $(call grade_sdc,txc_slice,shift,$(GRADE))
+SHIFT_SDC_txc_top := $(call grade_sdc,txc_top,shift,$(GRADE))
 
 include tools/tools.mk
 include checks.mk

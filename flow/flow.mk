@@ -16,6 +16,8 @@ NETLIST_txc_slice ?= build/synth/txc_slice/synth.v
 NETLIST_txc_top ?= build/synth/txc_top/synth.v
 SDC_txc_slice ?= constraints/txc_slice.func.sdc
 SDC_txc_top ?= constraints/txc_top.func.sdc
+SHIFT_SDC_txc_slice ?= constraints/txc_slice.shift.sdc
+SHIFT_SDC_txc_top ?= constraints/txc_top.shift.sdc
 
 MACROS_txc_slice := fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64
 MACROS_txc_top := fakeregfile_64x64 fakeregfile_128x64
@@ -52,7 +54,7 @@ endef
 define run_stage
 	$(need_pnr)
 	@mkdir -p $(FLOW_BUILD)/$(1)
-	FLOW_BUILD=$(FLOW_BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+	FLOW_BUILD=$(FLOW_BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	  SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) PRE_GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL) FINISH_REPAIR_TCL=$(FINISH_REPAIR_TCL) $(4) \
 	  $(PNR) $(FLOW_ROOT)/$(1)/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
@@ -70,7 +72,8 @@ $(RULES_FILE): $(RULES_FILE:.tcl=.inputs)
 # STAGES
 # Each stage depends on a list of its inputs' checksums, which changes only
 # when their content does (see the Makefile). Every stage reads the
-# constraints again.
+# constraints again, and a stage that prints slack lines times the shift
+# constraints too.
 # Arguments: block, extra inputs of the floorplan.
 define block_stages
 $(FLOW_BUILD)/$(1)/floorplan.inputs: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_LIB) $(2) \
@@ -78,11 +81,11 @@ $(FLOW_BUILD)/$(1)/floorplan.inputs: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_LIB) $(2
 $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.inputs
 	$$(call run_stage,$(1),floorplan,floorplan)
 
-$(FLOW_BUILD)/$(1)/place.inputs: $(FLOW_BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(FLOW_ROOT)/$(1)/place.tcl $(FLOW_ROOT)/scan/stitch.tcl
+$(FLOW_BUILD)/$(1)/place.inputs: $(FLOW_BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_ROOT)/$(1)/place.tcl $(FLOW_ROOT)/scan/stitch.tcl
 $(FLOW_BUILD)/$(1)/place.odb: $(FLOW_BUILD)/$(1)/place.inputs
 	$$(call run_stage,$(1),place,place)
 
-$(FLOW_BUILD)/$(1)/cts.inputs: $(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(FLOW_ROOT)/$(1)/clock.tcl
+$(FLOW_BUILD)/$(1)/cts.inputs: $(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_ROOT)/$(1)/clock.tcl
 $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.inputs
 	$$(call run_stage,$(1),clock,cts)
 
@@ -91,7 +94,7 @@ $(FLOW_BUILD)/$(1)/route.inputs: $(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(FLOW_R
 $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.inputs
 	$$(call run_stage,$(1),route,route)
 
-$(FLOW_BUILD)/$(1)/finish.inputs: $(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(FLOW_ROOT)/$(1)/eco.tcl $(FLOW_ROOT)/steps/finish.tcl $(FINISH_REPAIR_TCL) \
+$(FLOW_BUILD)/$(1)/finish.inputs: $(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_ROOT)/$(1)/eco.tcl $(FLOW_ROOT)/steps/finish.tcl $(FINISH_REPAIR_TCL) \
   $(FLOW_ROOT)/steps/parasitics.tcl $(FLOW_ROOT)/steps/trunk_jogs.tcl $(FLOW_ROOT)/rules/report.tcl
 $(FLOW_BUILD)/$(1)/finish.odb: $(FLOW_BUILD)/$(1)/finish.inputs
 	$$(call run_stage,$(1),eco,finish)

@@ -12,11 +12,11 @@ proc stage_save {stage} {
 }
 
 # The report and the stage's slack line hold scan_en at 0, as sign-off
-# times the functional mode. The flow frees scan_en for repair, which
-# times the scan enable tree at the functional period, so that class gets
-# a line of its own.
+# times the functional mode. A second line gives the shift mode's setup and
+# hold from the shift constraints (SHIFT_SDC), timed in a session of its own
+# on a copy of this database and of the parasitics that the first line used.
+# This session keeps the functional constraints for the repair that follows.
 proc stage_timing_report {stage} {
-  set scan_free [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
   set_case_analysis 0 [get_ports scan_en]
   set path [file join $::build_dir $stage.timing.rpt]
   report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end -digits 1 > $path
@@ -29,9 +29,66 @@ proc stage_timing_report {stage} {
   puts "STAGE $stage worst slack [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]]\
     hold worst slack [format %.1f [sta::worst_slack -min]] tns [format %.1f [sta::total_negative_slack -min]]"
   unset_case_analysis [get_ports scan_en]
-  lassign $scan_free setup setup_tns hold hold_tns
-  puts "STAGE $stage with scan_en free worst slack [format %.1f $setup] tns [format %.1f $setup_tns]\
-    hold worst slack [format %.1f $hold] tns [format %.1f $hold_tns]"
+
+  # SHIFT MODE
+  set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : ""}]
+  if {![file isfile $shift_sdc]} {
+    error "no shift constraints for the stage's shift line (SHIFT_SDC '$shift_sdc')"
+  }
+  set base [file join $::build_dir $stage.shift]
+  write_db $base.odb
+
+  # The finished layout is timed on its extraction, the others on the
+  # estimate that the stage made last, written out again.
+  set scratch [list $base.odb]
+  if {$stage eq "finish"} {
+    set spef [file join $::build_dir finish.spef]
+    set spefs [dict create slow $spef fast $spef]
+  } else {
+    estimate_parasitics [expr {$stage eq "route" ? "-global_routing" : "-placement"}] -spef_file $base.spef
+    set spefs [dict create slow ${base}_slow.spef fast ${base}_fast.spef]
+    lappend scratch {*}[dict values $spefs]
+  }
+
+  set script [open $base.tcl w]
+  puts $script [list source [file join $::flow_dir $::block_name setup.tcl]]
+  puts $script [list read_db $base.odb]
+  puts $script [list set ::clock_tree_built [stage_has_tree $stage]]
+  puts $script [list set spefs $spefs]
+  puts $script [list set shift_sdc $shift_sdc]
+  puts $script [list set report $base.timing.rpt]
+  puts $script {
+    # The port budgets read the clock arrivals, so the wires are read before
+    # the constraints and again after them.
+    dict for {corner spef} $spefs {
+      read_spef -corner $corner $spef
+    }
+    read_constraints $shift_sdc
+    if {$::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+    dict for {corner spef} $spefs {
+      read_spef -corner $corner $spef
+    }
+    report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $report
+    report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 >> $report
+    puts "SHIFT worst slack [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]]\
+      hold worst slack [format %.1f [sta::worst_slack -min]] tns [format %.1f [sta::total_negative_slack -min]]"
+  }
+  close $script
+
+  set log $base.log
+  if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit $base.tcl >& $log} message]} {
+    error "shift timing of the $stage stage failed (see $log): $message"
+  }
+  set channel [open $log]
+  set line [lsearch -inline -regexp [split [read $channel] \n] {^SHIFT worst slack }]
+  close $channel
+  if {$line eq ""} {
+    error "shift timing of the $stage stage gave no slack line (see $log)"
+  }
+  puts "STAGE $stage shift [string range $line 6 end]"
+  file delete {*}$scratch
 }
 
 # UTILIZATION
