@@ -76,6 +76,8 @@ $(RULES_FILE): $(RULES_FILE:.tcl=.inputs)
 # constraints again, and a stage that prints slack lines times the shift
 # constraints too.
 # Arguments: block, extra inputs of the floorplan.
+CLOCK_INPUTS_txc_top = $(SLICE_ABSTRACT_DIR)/txc_slice_slow.insertion
+
 define block_stages
 $(FLOW_BUILD)/$(1)/floorplan.inputs: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_LIB) $(2) \
   $(FLOW_ROOT)/$(1)/setup.tcl $(FLOW_ROOT)/$(1)/floorplan.tcl $(FLOW_ROOT)/$(1)/pdn.tcl $(FLOW_ROOT)/scan/swap.tcl
@@ -87,7 +89,7 @@ $(FLOW_BUILD)/$(1)/place.inputs: $(FLOW_BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(
 $(FLOW_BUILD)/$(1)/place.odb: $(FLOW_BUILD)/$(1)/place.inputs
 	$$(call run_stage,$(1),place,place)
 
-$(FLOW_BUILD)/$(1)/cts.inputs: $(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_ROOT)/$(1)/clock.tcl
+$(FLOW_BUILD)/$(1)/cts.inputs: $(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_ROOT)/$(1)/clock.tcl $(CLOCK_INPUTS_$(1))
 $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.inputs
 	$$(call run_stage,$(1),clock,cts)
 
@@ -167,6 +169,11 @@ $(SLICE_ABSTRACT_DIR)/txc_slice_%.lib.inputs: $(SLICE_VIEW_DB) $(SLICE_VIEW_MARK
 .SECONDARY: $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT_DIR)/txc_slice_$(corner).lib.inputs)
 $(SLICE_ABSTRACT_DIR)/txc_slice_%.lib: $(SLICE_ABSTRACT_DIR)/txc_slice_%.lib.inputs
 	$(call run_stage,txc_slice,../lib/timing_view,view_$*,VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_CORNER=$* VIEW_SDC=$(SLICE_VIEW_SDC) VIEW_TIMER_TCL=$(VIEW_TIMER_TCL))
+
+# The slice's mean insertion is written with each finished view, and the
+# top's clock stage reads the slow corner's.
+$(SLICE_ABSTRACT_DIR)/txc_slice_%.insertion: $(SLICE_ABSTRACT_DIR)/txc_slice_%.lib
+	@test -s $@ || { echo "flow: $@ was not written with its view" >&2; exit 1; }
 
 .PHONY: flow-txc_slice-abstract
 flow-txc_slice-abstract: $(SLICE_ABSTRACT)

@@ -24,6 +24,15 @@ if {[info exists ::env(VIEW_TIMER_TCL)] && $::env(VIEW_TIMER_TCL) ne ""} {
 
 set abstract_dir [file join $build_dir abstract]
 file mkdir $abstract_dir
+
+# MEAN INSERTION
+# The mean core_clk arrival at the registers from the clock pin, in ps, at
+# this corner. The top brings the slices' registers to its own mean with it.
+if {$::clock_tree_built} {
+  set insertion [open [file join $abstract_dir ${block_name}_$corner_name.insertion] w]
+  puts $insertion [format %.3f [mean_clock_arrival core_clk]]
+  close $insertion
+}
 write_timing_model -library_name ${block_name}_$corner_name -cell_name $block_name \
   [file join $abstract_dir ${block_name}_$corner_name.lib]
 puts "VIEW $block_name $corner_name from $view_stage"

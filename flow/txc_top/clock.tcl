@@ -101,6 +101,59 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SLICE CLOCK PINS
+# The tree builder balances the slices' pins by their views' insertion
+# delay, anywhere within its skew bound. With the spare cells in, it put
+# them 24 ps earlier than in release 2.0 (run C2), so the slices' registers
+# ran 31 ps ahead of the top's and the mean insertion over the whole block
+# fell 20 ps under release 1.1's. Each slice pin now gets buffers beside it
+# until the slice's registers, at the mean insertion of its slow view, reach
+# the top's own registers' mean arrival at SS to within half a buffer.
+# Both figures are estimates: the view's mean, at an ideal pin slew, reads
+# 13 ps under the slice's own finished mean, and the top's registers come
+# 14 ps later once routed, so after routing the slices' registers meet the
+# top's to within 5 ps (run C3). Flat timing judges the result.
+set ::clock_tree_built 1
+set insertion_file [open [file join $::env(SLICE_ABSTRACT_DIR) txc_slice_slow.insertion]]
+set slice_insertion [string trim [read $insertion_file]]
+close $insertion_file
+set top_mean [mean_clock_arrival core_clk slow]
+set pin_target [expr {$top_mean - $slice_insertion}]
+puts [format "CLOCK top registers' mean %.1f ps at SS, slice insertion %.1f ps, slice pin target %.1f ps" \
+  $top_mean $slice_insertion $pin_target]
+
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no core_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set delay_master BUFx4_ASAP7_75t_L
+set half_step 8.0
+set delay_cells 0
+foreach slice $slices {
+  set pin [get_pins [$slice getName]/core_clk]
+  lassign [[$slice findITerm core_clk] getAvgXY] found pin_x pin_y
+  set toward_spine [expr {$pin_y < $centre_y ? 1 : -1}]
+  set first [pin_arrival $pin slow]
+  set added 0
+  while {$pin_target - [pin_arrival $pin slow] > $half_step} {
+    if {$added == 6} {
+      error "[$slice getName]/core_clk is still short of its clock target after $added buffers"
+    }
+    set location [list [dbu $pin_x] [dbu [expr {$pin_y + $toward_spine * [um [expr {1.0 + $added}]]}]]]
+    insert_buffer -buffer_cell $delay_master -load_pins $pin -location $location \
+      -buffer_name [$slice getName]_clock_delay -net_name [$slice getName]_clock_delay
+    [[$slice findITerm core_clk] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    incr added
+  }
+  incr delay_cells $added
+  puts [format "CLOCK %s/core_clk %.1f ps at SS, %.1f ps after %d buffers" [$slice getName] $first [pin_arrival $pin slow] $added]
+}
+
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the tree's mean arrival at the registers, so the
 # constraints are read again before repair.
