@@ -4,10 +4,10 @@ source [file join $flow_dir lib kit.tcl]
 set_thread_count 4
 
 # CORNERS
-# The constraints are timed with one corner a session, as sign-off times
-# them. They are written with the slow and the fast corner loaded, so that
-# each port budget counts from a register near the mean arrival at both.
-# The hardened blocks inside come as their views at the same corners.
+# The constraints are timed and written with one corner a session, as
+# sign-off times them, so each corner's file counts its port budgets from
+# the register nearest that corner's mean arrival. The hardened blocks
+# inside come as their views at the same corner.
 set role $::env(VIEW_SDC_ROLE)
 set corners $::env(VIEW_CORNERS)
 if {[llength $corners] > 1} {

@@ -21,8 +21,8 @@ VIEW_FLOW := $(abspath $(FLOW_BUILD))
 VIEW_SLICE_ABSTRACT := $(abspath $(SLICE_ABSTRACT_DIR))
 VIEW_RULES := $(abspath $(RULES_FILE))
 
-view_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) .v .spef .func.sdc .shift.sdc .pins \
-  .spares.tsv .spare_groups.tsv)
+view_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) .v .spef \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_TIMED_CORNERS),.$(mode)_$(corner).sdc)) .pins .spares.tsv .spare_groups.tsv)
 
 # A flow file is current while the inputs listed for it still match.
 # Arguments: file, its list of inputs.
@@ -129,12 +129,20 @@ define view_sdc_run
 	@grep '^SDC' $(VIEWS_WORK)/$(1)/$(2).log
 endef
 
-# Arguments: level, mode.
+# Each corner's file is written with that corner alone, so that its port
+# budgets count from the register nearest that corner's mean arrival, as
+# sign-off times them. Written with both corners loaded, the top's file took
+# a register 1.6 ps off the slow corner's mean, the nearest to both means
+# that the layout had (run C3). Arguments: level, mode, corner.
+define corner_constraints
+$(VIEWS_WORK)/$(1)/$(1).$(2)_$(3).sdc.inputs: $(call grade_sdc,$(1),$(2),$(GRADE)) $(call view_sdc_inputs,$(1)) \
+  $(call view_block_libs,$(1),$(3))
+$(VIEWS_DIR)/$(1)/$(1).$(2)_$(3).sdc: $(VIEWS_WORK)/$(1)/$(1).$(2)_$(3).sdc.inputs
+	$$(call view_sdc_run,$(1),sdc_$(2)_$(3),$(3),VIEW_SDC_ROLE=write VIEW_SDC=$(call grade_sdc,$(1),$(2),$(GRADE)) VIEW_SDC_OUT=$$@)
+endef
+
 define mode_constraints
-$(VIEWS_WORK)/$(1)/$(1).$(2).sdc.inputs: $(call grade_sdc,$(1),$(2),$(GRADE)) $(call view_sdc_inputs,$(1)) \
-  $(call view_block_libs,$(1),$(VIEW_TIMED_CORNERS))
-$(VIEWS_DIR)/$(1)/$(1).$(2).sdc: $(VIEWS_WORK)/$(1)/$(1).$(2).sdc.inputs
-	$$(call view_sdc_run,$(1),sdc_$(2),$(VIEW_TIMED_CORNERS),VIEW_SDC_ROLE=write VIEW_SDC=$(call grade_sdc,$(1),$(2),$(GRADE)) VIEW_SDC_OUT=$$@)
+$(foreach corner,$(VIEW_TIMED_CORNERS),$(eval $(call corner_constraints,$(1),$(2),$(corner))))
 
 $(VIEWS_WORK)/$(1)/$(2)_%.project.inputs: $(call grade_sdc,$(1),$(2),$(GRADE)) $(call view_sdc_inputs,$(1)) \
   $(call view_block_libs,$(1),%) content-force
@@ -142,11 +150,11 @@ $(VIEWS_WORK)/$(1)/$(2)_%.project.inputs: $(call grade_sdc,$(1),$(2),$(GRADE)) $
 $(VIEWS_WORK)/$(1)/$(2)_%.project.times: $(VIEWS_WORK)/$(1)/$(2)_%.project.inputs
 	$$(call view_sdc_run,$(1),$(2)_$$*.project,$$*,VIEW_SDC_ROLE=project VIEW_SDC=$(call grade_sdc,$(1),$(2),$(GRADE)) VIEW_TIMES=$$@)
 
-$(VIEWS_WORK)/$(1)/$(2)_%.handoff.inputs: $(VIEWS_DIR)/$(1)/$(1).$(2).sdc $(call view_sdc_inputs,$(1)) \
+$(VIEWS_WORK)/$(1)/$(2)_%.handoff.inputs: $(VIEWS_DIR)/$(1)/$(1).$(2)_%.sdc $(call view_sdc_inputs,$(1)) \
   $(call view_block_libs,$(1),%) content-force
 	$$(content_sums)
 $(VIEWS_WORK)/$(1)/$(2)_%.handoff.times: $(VIEWS_WORK)/$(1)/$(2)_%.handoff.inputs
-	$$(call view_sdc_run,$(1),$(2)_$$*.handoff,$$*,VIEW_SDC_ROLE=handoff VIEW_SDC=$(VIEWS_DIR)/$(1)/$(1).$(2).sdc VIEW_TIMES=$$@)
+	$$(call view_sdc_run,$(1),$(2)_$$*.handoff,$$*,VIEW_SDC_ROLE=handoff VIEW_SDC=$(VIEWS_DIR)/$(1)/$(1).$(2)_$$*.sdc VIEW_TIMES=$$@)
 
 .SECONDARY: $(foreach corner,$(VIEW_TIMED_CORNERS),$(VIEWS_WORK)/$(1)/$(2)_$(corner).project.inputs $(VIEWS_WORK)/$(1)/$(2)_$(corner).handoff.inputs)
 
