@@ -1,62 +1,62 @@
 name,figure,value
 txc_slice,bench_hit_latency_cycles,12
 txc_slice,bench_texels_per_cycle,14.152
-txc_slice,cell_area_um2,3350.89
+txc_slice,cell_area_um2,3427.79
 txc_slice,core_area_um2,11819.4
 txc_slice,die_area_um2,11819.4
 txc_slice,excepted_endpoints,0
 txc_slice,exceptions,3
-txc_slice,hold_slack_ns,0.009295
+txc_slice,hold_slack_ns,0.009028
 txc_slice,period_ns,0.943
-txc_slice,power_mw,56.156
-txc_slice,setup_slack_ns,0.125694
+txc_slice,power_mw,56.1899
+txc_slice,setup_slack_ns,0.128964
 txc_slice,synth_cells,17118
 txc_slice,timed_endpoints,24814
-txc_slice,wire_length_um,144673
+txc_slice,wire_length_um,145195
 txc_slice_1150,bench_hit_latency_cycles,12
 txc_slice_1150,bench_texels_per_cycle,14.152
-txc_slice_1150,cell_area_um2,3350.89
+txc_slice_1150,cell_area_um2,3427.79
 txc_slice_1150,core_area_um2,11819.4
 txc_slice_1150,die_area_um2,11819.4
 txc_slice_1150,excepted_endpoints,0
 txc_slice_1150,exceptions,3
-txc_slice_1150,hold_slack_ns,0.009295
+txc_slice_1150,hold_slack_ns,0.009028
 txc_slice_1150,period_ns,0.869
-txc_slice_1150,power_mw,60.8606
-txc_slice_1150,setup_slack_ns,0.081286
+txc_slice_1150,power_mw,60.8972
+txc_slice_1150,setup_slack_ns,0.060062
 txc_slice_1150,synth_cells,17118
 txc_slice_1150,timed_endpoints,24814
-txc_slice_1150,wire_length_um,144673
+txc_slice_1150,wire_length_um,145195
 txc_top,bench_hit_latency_cycles,12
 txc_top,bench_texels_per_cycle,14.152
-txc_top,cell_area_um2,9110.68
+txc_top,cell_area_um2,9265.17
 txc_top,core_area_um2,14392.2
 txc_top,die_area_um2,73080.4
 txc_top,excepted_endpoints,1144
 txc_top,exceptions,19
-txc_top,hold_slack_ns,0.009943
+txc_top,hold_slack_ns,0.010084
 txc_top,max_delays_ns,10.943
 txc_top,period_ns,0.943
-txc_top,power_mw,258.75
-txc_top,setup_slack_ns,0.057971
+txc_top,power_mw,258.941
+txc_top,setup_slack_ns,0.061159
 txc_top,synth_cells,36722
 txc_top,timed_endpoints,59707
-txc_top,wire_length_um,690413
+txc_top,wire_length_um,688027
 txc_top_1150,bench_hit_latency_cycles,12
 txc_top_1150,bench_texels_per_cycle,14.152
-txc_top_1150,cell_area_um2,9110.68
+txc_top_1150,cell_area_um2,9265.17
 txc_top_1150,core_area_um2,14392.2
 txc_top_1150,die_area_um2,73080.4
 txc_top_1150,excepted_endpoints,1144
 txc_top_1150,exceptions,19
-txc_top_1150,hold_slack_ns,0.009943
+txc_top_1150,hold_slack_ns,0.010084
 txc_top_1150,max_delays_ns,10.869
 txc_top_1150,period_ns,0.869
-txc_top_1150,power_mw,280.409
-txc_top_1150,setup_slack_ns,0.013989
+txc_top_1150,power_mw,280.615
+txc_top_1150,setup_slack_ns,0.026555
 txc_top_1150,synth_cells,36722
 txc_top_1150,timed_endpoints,59707
-txc_top_1150,wire_length_um,690413
+txc_top_1150,wire_length_um,688027
 txc_top_miss_peak,bench_hit_latency_cycles,12
 txc_top_miss_peak,bench_texels_per_cycle,14.152
 txc_top_miss_peak,cell_area_um2,8919.45
