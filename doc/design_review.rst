@@ -4,12 +4,14 @@ Design review
 Each row is a fault shown in the plan by a concrete case, with its severity, the fix now in
 *Copal-TXC plan* and *Copal-TXC interface*, and the test or run that covers it. Rows R1 to R10
 come from the review of the first plan, S1 to S4 from the review of the fixed plan, E1 to
-E6 from the review of the miss peak ECO of release 1.1, E6 found by its bench, and G1 to G4
-from the review of the 1.15 GHz grade of release 2.0. Test
+E6 from the review of the miss peak ECO of release 1.1, E6 found by its bench, G1 to G4
+from the review of the 1.15 GHz grade of release 2.0, and SP1 to SP3 from the review of the
+spare cells of release 2.1. Test
 names are the testbench's ``+test=`` runs, which *Verification* describes. The result names
 the run that gave it: bench runs pass within the sign-off of run M5 at both levels, rows E1 to
-E6 within the sign-off of the ECO in run M6 (``runs/m6_make_signoff.rst``), and rows G1 to G4
-within run M7 (``runs/m7_make_signoff.rst``).
+E6 within the sign-off of the ECO in run M6 (``runs/m6_make_signoff.rst``), rows G1 to G4
+within run M7 (``runs/m7_make_signoff.rst``) and rows SP1 to SP3 within run M8
+(``runs/m8_make_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +263,43 @@ within run M7 (``runs/m7_make_signoff.rst``).
      - ``txc_top_1150`` with the release bars after the 1.06 GHz runs, its record check on power
        and IR
      - pass: each slice counted at 60.86 mW, top 280.41 mW as recorded (M7)
+   * - SP1
+     - The slice's 62 spare SDFHx1 have their clock pins tied low. The place stage's constraint
+       check stops on any unclocked register, so the place stage stops at both levels, in CI
+       and in ``make signoff``. Past it, the views' constraints check, flat timing's
+       unclocked count, the CI chain check and the stitcher fail on the same cells.
+     - high
+     - Spares are created after the chains are stitched. Every project script that finds
+       registers by name or ``all_registers`` leaves out a cell named ``spare_g*`` whose pins
+       are all on its group's tie net, prints how many it left out and still fails on any
+       other cell. The spare report stands in for them. The spare flops carry no
+       ``dont_touch``.
+     - CI's place stage and chain check on the 2.1 slice; each script's count; each script seen
+       failing once on a functional flop left unclocked, renamed into the pattern or off a
+       chain (*Verification*, section Release 2.1)
+     - pass: CI 10 of 10; 62 spare flops left out in the slice, 90 at the top (M8)
+   * - SP2
+     - CI's equivalence proof of the placed slice finds 62 spare flops that drive nothing.
+       Allowing unread registers for the whole proof would also pass a functional register
+       that has lost its reader.
+     - high
+     - The proof removes the cells named ``spare_g*`` and their tie nets from the netlist
+       first and prints the count. Any other register that nothing reads fails the proof,
+       since the proof frees the slice's registers and passed an added unread flop.
+     - CI equivalence on the 2.1 slice; the spare report failing on a spare whose output
+       drives a net; the proof failing on an added unread flop
+     - pass: 403 cells, 62 flops and 31 tie nets removed, the placed slice proved equal with
+       its registers free (CI on 11c57ae)
+   * - SP3
+     - A 2.2 change that puts one spare gate into the top's miss-table request path from
+       ``l2_req_ready`` (+14.0 ps at 869 ps in release 2.0): the nearest group can be 20 um
+       away, and one LVT NAND2x1 with its detour costs about 40 to 50 ps at SS. A metal-only
+       change cannot resize or buffer, so the fast grade fails.
+     - high
+     - The hand-off spare list gives each group the worst setup slack at 869 ps (SS) among
+       the registers within 20 um of it, and a 2.2 change is planned only where that slack
+       covers about 50 ps for each added spare stage.
+     - the spare list in the views, with a slack for each group, from the 2.1 routed
+       databases
+     - pass: slice groups +59.4 to +477.3 ps, top groups +23.6 to +99.2 ps (M8)
+

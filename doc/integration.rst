@@ -134,8 +134,8 @@ differ.
 
 The static drop is split as 0.8% in each slice and 2.2% in the top, 3% in all, counted from
 the bumps, because the top's grid carries the current of all four slices and the two drops add.
-The figures below are sign-off's, from the clean-checkout run M5, with power on the
-sustained workload's activity at TT. The top counts each slice with the 56.04 mW of the slice's
+The figures below are sign-off's at 869 ps, from the clean-checkout run M8, with power on the
+sustained workload's activity at TT. The top counts each slice with the 60.90 mW of the slice's
 own run. The worst drop in the slice is at its upper tag RAM, and in the top at the miss table
 RAM at the east end of the spine.
 
@@ -150,23 +150,23 @@ RAM at the east end of the spine.
      - Power on the workload
    * - ``txc_slice``
      - 0.8%
-     - 0.613%
-     - 0.613%
-     - 56.04 mW a copy
+     - 0.664%
+     - 0.664%
+     - 60.90 mW a copy
    * - ``txc_top``
      - 2.2%
-     - 1.310%
-     - 1.412%
-     - 257.4 mW for the block, 33.3 mW of it in the top's own logic
+     - 1.425%
+     - 1.533%
+     - 280.62 mW for the block, 37.0 mW of it in the top's own logic
    * - in all
      - 3%
-     - 1.923%
-     - 2.025%
+     - 2.089%
+     - 2.197%
      -
 
 We add the two levels with the project's IR sum script (``make check-ir-sum``). At the
-measured drop per milliwatt, both levels stay within their shares up to 1.31 times the
-workload's power.
+measured drop per milliwatt, both levels stay within their shares up to 1.20 times the
+workload's power, the slice's share binding first.
 
 Clocks
 ------
@@ -175,8 +175,10 @@ Clocks
 runs up the central channel to the spine and branches as an H-tree to the four slice clock pins
 and the top's leaves, which are balanced to the slices' insertion delay. Insertion and skew at
 the two timed corners are in the table below. The port budgets count from the mean arrival at
-the block's registers, so the chip balances its tree to ``core_clk`` as to a sink with that mean
-insertion (355 ps at SS and 212 ps at FF, the top's own mean in release 1.1).
+the top's own registers and RAMs, so the chip balances its tree to ``core_clk`` as to a sink with
+that mean insertion (355 ps at SS and 212 ps at FF, the top's own mean in release 1.1). Each
+slice's clock pin is delayed by one buffer beside it, so that the slices' registers meet the
+top's mean.
 
 .. list-table::
    :header-rows: 1
@@ -187,34 +189,34 @@ insertion (355 ps at SS and 212 ps at FF, the top's own mean in release 1.1).
      - FF
      - Source
    * - ``core_clk`` insertion to the top's own registers and RAMs, least, mean and most
-     - 341, 359, 378 ps
-     - 200, 213, 227 ps
-     - M7 flat timing
+     - 328, 352, 374 ps
+     - 190, 210, 227 ps
+     - M8 flat timing
    * - ``core_clk`` insertion to each slice's registers and RAMs, least, mean and most
-     - 298 to 299, 341 to 342, 350 to 351 ps
-     - 177, 204, 210 ps
-     - M7 flat timing
+     - 311 to 316, 342 to 347, 353 to 358 ps
+     - 183 to 187, 204 to 208, 211 to 215 ps
+     - M8 flat timing
    * - ``core_clk`` mean insertion over every register and RAM clock pin of the block
-     - 348 ps
+     - 347 ps
      - 208 ps
-     - M7 flat timing
+     - M8 flat timing
    * - ``core_clk`` skew over every register and RAM clock pin of the block, through the
        hierarchy
-     - 80 ps
-     - 50 ps
-     - M7 flat timing
+     - 63 ps
+     - 44 ps
+     - M8 flat timing
    * - the same, the top's own pins alone and each slice alone
-     - 37 ps, 51 ps
-     - 27 ps, 34 ps
-     - M7 flat timing
+     - 46 ps, 42 ps
+     - 37 ps, 28 ps
+     - M8 flat timing
    * - ``ring_clk`` insertion, least, mean and most
      - 181, 182, 185 ps
      - 107, 109, 110 ps
-     - release 1.0 (M5), not read again for release 2.0
+     - release 1.0 (M5), not read again since
    * - ``ring_clk`` skew
-     - 2 ps
-     - 2 ps
-     - M7 flat timing
+     - 3 ps
+     - 3 ps
+     - M8 flat timing
 
 The skew target is 100 ps through the hierarchy, and the flat timing check (``make
 check-flat-timing``) times the top and the four slices together from their netlists and SPEF.
@@ -323,11 +325,78 @@ order and a scan pattern set of release 1.1 must be regenerated. The slice's pin
      - 869 ps
 
 The chip's tree is balanced to the block as to a sink of 355 ps mean ``core_clk`` insertion at
-SS and 212 ps at FF, and release 2.0 keeps the mean over every register and RAM clock pin of the
-block within 10 ps of those figures: 348 ps at SS and 208 ps at FF (run M7). The hand-off views of ``make views`` are
-written at the 1.15 GHz constraints. At the 1.06 GHz grade the chip uses the same views and
+SS and 212 ps at FF, the mean over the top's own registers and RAMs. Release 2.0 read 359.0 ps
+and 212.9 ps over that set, and 348.0 ps and 207.5 ps over every register and RAM clock pin of
+the block (run M7's databases, read again by the flat timing script of release 2.1). The hand-off
+views of ``make views`` are written at the 1.15 GHz constraints. At the 1.06 GHz grade the chip uses the same views and
 netlist with its own 943 ps constraints, which are ``constraints/txc_top.func.sdc`` and
 ``constraints/txc_top.shift.sdc``.
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 is release 2.0's function and floorplan with spare cells in the base layers of
+both levels, so that a later change can be made in the metal layers alone. The outline, every
+pin, the slices' places, the reserved tracks, the bump map and the clock balance point are
+release 2.0's, so the 2.1 top replaces the 2.0 top in the chip as it stands. The layout inside
+both levels is new, and a scan pattern set must be regenerated.
+
+Each level carries groups of 13 LVT cells on a grid of at most 20 um, and every register lies
+within 20 um of a group's centre. A group has 2 INVx2, 1 BUFx4, 2 NAND2x1, 2 NOR2x1, 1 AOI22x1,
+1 OAI22x1, 1 XOR2x1 and 2 SDFHx1, whose inputs all sit on the net ``spare_g<group>_tie`` from
+the group's TIELOx1 (``spare_g<group>_tielo``), with every output open. The hand-off views
+carry the list of each level, ``txc_slice.spares.tsv`` and ``txc_top.spares.tsv`` (group,
+cell, master, place and orientation), and the groups with their reach,
+``txc_slice.spare_groups.tsv`` and ``txc_top.spare_groups.tsv``.
+
+A metal-only change uses them as follows.
+
+- Take the group nearest the logic that changes. A gate's unused inputs stay on the tie net.
+  A 2:1 select is an AOI22 or OAI22 with one inverter.
+- Clear ``dont_touch`` on the group's tie net, move the used inputs from it to their new nets
+  and connect the outputs. The tie net keeps whatever inputs are left.
+- A spare flop's clock pin moves to the nearest leaf net of its clock, a gated leaf for a
+  word that loads under an enable, as release 1.1's ECO clocked its new flops. That adds one
+  sink to the leaf. Its SE goes to the ``scan_en`` tree and its SI and QN into a chain of its
+  own clock, or stay tied low and off the chains, where the scan check lists it.
+- Only the changed nets are routed again, and the change is signed off with ``[frozen]``
+  holding ``base_layers``, ``pins``, ``pin_order`` and ``outline`` from release 2.1.
+
+A metal-only change cannot resize, swap Vt or add a buffer, and one LVT spare stage with its
+detour to a group costs about 40 to 50 ps at SS. The group list therefore gives, for each
+group, the worst setup slack at 869 ps (SS) among the registers within 20 um of it, and a
+change is planned only where that slack covers about 50 ps for each added spare stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Level
+     - Groups
+     - Cells
+     - Worst slack
+     - Under 50 ps
+     - 50 to 100 ps
+     - Over 100 ps
+   * - ``txc_slice`` (each copy)
+     - 31
+     - 403
+     - +59.4 ps
+     - 0
+     - 16
+     - 15
+   * - ``txc_top``
+     - 45
+     - 585
+     - +23.6 ps
+     - 22
+     - 23
+     - 0
+
+The figures are run M8's. Every slice group reaches one spare stage. At the top, 22 groups
+take no added stage: those at the spine's east end from x = 207 um (the miss table and the L2
+ports), those at its west end and around x = 50 to 70 um (the gather and its order pointers)
+and two at the middle (x = 148 um). A change there needs a new base.
 
 Port budgets and timing views
 -----------------------------
@@ -387,19 +456,24 @@ matches its inputs.
      - slice, top, one file, since the kit has one set of extraction rules for every corner
      - flat timing across the hierarchy, with each slice's SPEF read under its instance path
    * - SDC
-     - slice, top, one file per mode (``func``, ``shift``)
+     - slice, top, one file per mode (``func``, ``shift``) and timed corner (SS, FF), for
+       example ``txc_top.func_slow.sdc``
      - the clocks, derates, case analysis, port budgets and exceptions that the Liberty views
        were built against
+   * - Spare list
+     - slice, top (``.spares.tsv``, ``.spare_groups.tsv``)
+     - the spare cells for a metal-only change and each group's reach (section Release 2.1)
 
 The handed-off SDCs are written by the timer from the project's constraints, so they hold plain
-commands only. Each port budget is referred by ``-reference_pin`` to a register clock pin near
-the mean arrival, which the project's constraints compute through the sign-off command's SDC
-procedures (``/opt/signoff/sdc.tcl``). ``make views`` writes each file with the SS and FF
-corners loaded, then reads it back alone on the handed-off netlist and SPEF and requires every
-endpoint to time as under the project's constraints, within 1 ps at each corner. The chip needs
-nothing outside the hand-off to read them. In run M5 every written SDC timed both levels in
-both modes as the project's constraints do, the worst slack within 0.71 ps and every endpoint
-within 0.99 ps, with none apart or untimed.
+commands only. Each port budget is referred by ``-reference_pin`` to the register clock pin
+nearest the mean arrival at that file's corner, which the project's constraints compute
+through the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``). A file for both
+corners would need one register near the mean at both, and on the release 2.1 top the nearest
+such register is 1.6 ps off at SS, so each corner has its own file from release 2.1 on. The
+chip times SS with the ``_slow`` files and FF with the ``_fast`` files. ``make views`` writes
+each file with its corner alone, then reads it back alone on the handed-off netlist and SPEF
+and requires every endpoint to time as under the project's constraints, within 1 ps. The chip
+needs nothing outside the hand-off to read them.
 
 The Liberty views are built from the same constraints as sign-off and come from routed and
 extracted databases. The timing views of ``txc_top`` hold only the ports' arcs. The register
@@ -457,11 +531,11 @@ The kit's SRAM views are typical only. The constraints therefore derate every SR
 Open items
 ----------
 
-Release 2.0 comes from run M7, ``make signoff`` from a clean checkout of commit d166617, which
-built both levels at 869 ps and signed the same databases off at both grades, with every
-script of the project's own run at 869 ps (``runs/m7_make_signoff.rst``). Releases 1.0 and 1.1
-came from runs M5 and M6. The items below are what we know to be weak or narrower than it
-looks.
+Release 2.1 comes from run M8, ``make signoff`` from a clean checkout of commit 371efa1, which
+built both levels at 869 ps with the spare cells and signed the same databases off at both
+grades, with every script of the project's own run at 869 ps (``runs/m8_make_signoff.rst``).
+Releases 1.0, 1.1 and 2.0 came from runs M5, M6 and M7. The items below are what we know to be
+weak or narrower than it looks.
 
 .. list-table::
    :header-rows: 1
@@ -471,16 +545,21 @@ looks.
      - Figure
      - Run
    * - Margins
-     - setup at the top is +14.0 ps at 869 ps (+58.0 ps at 943 ps), flat timing +10 ps;
-       hold is +9.3 ps in the slice and +9.9 ps at the top at FF, +9 ps flat
-     - M7
-   * - Mean insertion
-     - 7 ps under the balance point at SS and 4 ps under at FF, over every register and RAM
-       of the block; the balance point is the top's own mean of release 1.1
-     - M7
+     - setup at the top is +26.6 ps at 869 ps (+61.2 ps at 943 ps), flat timing +24 ps;
+       hold is +9.0 ps in the slice and +10.1 ps at the top at FF, +9 ps flat
+     - M8
+   * - Spares' reach at the top
+     - 22 of the 45 groups have less than 50 ps of setup slack within their 20 um and take no
+       added stage (section Release 2.1)
+     - M8
+   * - Slices' clock pins
+     - set from two estimates whose errors of 13 and 14 ps cancel on this layout; flat
+       timing reads the slices' registers within 10 ps of the top's mean
+     - M8
    * - Equivalence in CI
-     - proves the placed slice with its registers free rather than paired one to one. Sign-off's
-       equiv and rtl checks pair them and pass at both levels.
+     - proves the placed slice with its registers free rather than paired one to one, and
+       refuses registers that nothing reads but the spares. Sign-off's equiv and rtl checks
+       pair them and pass at both levels.
      - CI
 
 Some checks cover less than their names suggest. Sign-off's DRC ran on 150 of the top's 750

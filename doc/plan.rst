@@ -1191,12 +1191,13 @@ the outline by one width step (to 134.784 x 89.910 um, run B1). The synthesized 
 52.6% of the fixed outline.
 
 The chip's tree is balanced to the block as to a sink of 355 ps mean ``core_clk`` insertion at
-SS and 212 ps at FF, the top's registers' mean in release 1.1. The mean arrival over every
-``core_clk`` register and RAM clock pin of the block stays within 10 ps of those figures. A
-lower insertion would make every input path in the chip late by the difference and gains
-nothing in sign-off, whose port budgets count from the mean. The flat timing script judges it.
-Over the whole block release 1.1 reads 349.3 ps and 207.1 ps, since the slices' own means are
-lower than the top's.
+SS and 212 ps at FF. This balance point is the mean arrival over the top's own registers and
+RAMs (the slices' cells left out) in release 1.1, and sign-off's port budgets count from it. It
+stays within 10 ps of those figures. A lower insertion would make every input path in the chip
+late by the difference and gains nothing in sign-off. Over the whole block, the slices' cells
+included, release 1.1 reads 349.3 ps and 207.1 ps, since the slices' own means are lower than
+the top's, and that mean also stays within 10 ps of release 1.1's. The flat timing script
+judges both sets and prints both.
 
 Closing the grade
 ~~~~~~~~~~~~~~~~~
@@ -1207,3 +1208,95 @@ at its cause, cheapest first: SLVT where a path needs it (hold at FF read after 
 placement and floorplan, skew inside the levels within the 100 ps budget and the mean insertion
 above, and last RTL restructured without changing cycle behaviour. The runs and their figures
 are in ``runs/``.
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 puts spare cells into the base layers of both levels, so that a later functional
+change can be made in the metal layers alone. Function, grades, chip floorplan and clock
+balance are release 2.0's: the bench is unchanged, both grades sign off again on the 2.1
+databases, and the outlines, the top's pins and pin order, the slices' places and the balance
+point hold.
+
+A spare group is one cluster of LVT cells whose inputs are all tied low through the group's
+own TIELOx1, with every output open. No spare is on a clock tree, a scan chain or a repair
+list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Cells of a group
+     - For
+   * - 2 INVx2, 1 BUFx4
+     - polarity, a long or heavily loaded ECO net, hold delay
+   * - 2 NAND2x1, 2 NOR2x1
+     - gating and decode
+   * - 1 AOI22x1, 1 OAI22x1
+     - a 2:1 select with one inverter, an and-or term
+   * - 1 XOR2x1
+     - compare and count
+   * - 2 SDFHx1
+     - state, scan-capable, with D, SI, SE and CLK tied low until a change uses them
+   * - 1 TIELOx1
+     - the group's tie-low net
+
+The library has no MUX2 and no gate-array filler, so a select is built from the AOI22 or OAI22
+and an inverter, and every spare is a whole cell of the base. The cells of a group are
+``spare_g<group>_<cell>`` (``flop0``, ``flop1``, ``tielo``, ``inv0``, ``inv1``, ``buf0``,
+``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi0``, ``oai0``, ``xor0``) and its net
+``spare_g<group>_tie``. A group stands in three rows, about 2.7 um wide, with two sites between
+cells, so each cell of five or more signal pins keeps its site of padding.
+
+Groups stand on a regular grid over each level's rows, at a pitch of at most 20 um in x and y.
+The place stage derives the grid from the rows, macros, halos, taps and blockages that it
+finds in the database, moves a point that falls on one of them to the nearest free spot within
+half a pitch or drops it, and adds groups until every point of every row lies within 19 um
+(Manhattan) of a group's centre, so every register is within 20 um. The groups are created
+after the scan chains are stitched and before timing-driven placement, which places the logic
+around them, and they are fixed. The tie nets carry ``dont_touch`` so that no repair buffers
+them. The spare flops carry none, since the tree builder stops on a flop that has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Grid
+     - Groups and cells
+     - Farthest register
+   * - ``txc_slice``
+     - 7 x 5 at 19.01 x 17.77 um
+     - 31 and 403 (2.4% of the slice's cells), in each copy
+     - 18.39 um
+   * - ``txc_top``
+     - 15 x 3 at 19.74 x 16.20 um over the spine
+     - 45 and 585 (1.6%)
+     - 18.17 um
+
+The floorplan's starting utilization is counted on the synthesized netlist as before, and the
+spares' share of the core stands beside it. The spares are counted apart in each level's cell
+figures and in the Vt mix.
+
+Every project script that finds registers by name or by ``all_registers`` leaves out the cells
+named ``spare_g*`` whose pins are all on their group's tie net, prints how many it left out,
+and still fails on any other cell: the stage's constraint check, the stitcher, the CI chain
+check, the views' constraints check, flat timing's unclocked count, the scan shift check and
+the CI equivalence proof. The spare report stands in for the cells left out.
+
+A spare report of each level's finished layout (``make flow-spares-txc_slice``,
+``make flow-spares-txc_top``, run by ``make signoff``) lists every group and cell with its
+master and place and fails on a missing, moved or connected spare. It also gives, for each
+group, the worst setup slack at 869 ps (SS) among the registers within 20 um of it. One LVT
+spare stage with its detour to a group costs about 40 to 50 ps at SS, and a metal-only change
+cannot resize, swap Vt or add a buffer, so the reach of the spares is stated by that slack as
+well as by distance.
+
+The clock balance holds as in release 2.0. The tree builder balances the slices' clock pins by
+their views' insertion anywhere within its skew bound, and with the spares in it brought the
+clock to them 24 ps early, so the slices' registers ran 31 ps ahead of the top's. After the tree,
+the top's clock stage puts buffers beside each slice pin until the slices' registers, at the
+mean insertion that the slice writes with its slow view, reach the top's own registers' mean at
+SS. The flat timing script judges the top's own mean against the balance point and the whole
+block's against release 1.1's.
+

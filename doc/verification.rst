@@ -501,8 +501,8 @@ report section is missing or when a line does not parse.
      - ``tools/scan_shift.sh``, ``tests/scan``; ``make check-scan-slice``,
        ``make check-scan-top``
      - traces every chain from ``scan_out`` back to ``scan_in`` through the netlist, with only
-       the reset synchronizers off the chains (8 chains in the slice, 37 at the top with the
-       slice netlist in its four places), then shifts a 16-bit LFSR stream with runs of 0 and 1
+       the reset synchronizers and the spare flops off the chains (8 chains in the slice, 37 at
+       the top with the slice netlist in its four places), then shifts a 16-bit LFSR stream with runs of 0 and 1
        up to 16 long through all chains for twice the longest chain. Each output must stay
        unknown until its own length has flushed it and match the stream at every edge after
    * - Four-state reset
@@ -516,10 +516,11 @@ report section is missing or when a line does not parse.
      - ``checks/flat_timing.tcl``; ``make check-flat-timing``
      - the top and slice netlists with each slice's SPEF under its instance path, ``func`` and
        ``shift`` at SS and FF: every instance linked, at least 99.9% of drivers annotated,
-       setup and hold slack at least 0, no unclocked register, and core skew at most 100 ps
-       over every ``core_clk`` register and SRAM clock pin. In ``func`` the mean arrival over
-       the same pins must stay within 10 ps of the insertion that the chip balances its tree to
-       (*Integration notes*, section Clocks)
+       setup and hold slack at least 0, no unclocked register but the spare flops, and core
+       skew at most 100 ps over every ``core_clk`` register and SRAM clock pin. In ``func`` the
+       mean arrival over the top's own registers and RAMs must stay within 10 ps of the balance
+       point that the chip balances its tree to (355 ps at SS, 212 ps at FF), and the mean over
+       every pin of the block within 10 ps of release 1.1's (349.3 ps and 207.1 ps)
    * - Vt mix
      - ``checks/vt_mix.py``; ``make check-vt-mix``
      - SLVT at most 32% of the kit's logic cells of each final netlist and of the whole (four
@@ -534,6 +535,13 @@ report section is missing or when a line does not parse.
      - on the finished databases, with the rules derived from the kit at build time: zero
        signal segments on reserved tracks, padding intact, all trunk wiring on its named
        layers, and the top's nets over the slices on the slices' reserved tracks
+   * - Spare report
+     - ``flow/lib/spare_report.tcl``; ``make flow-spares-txc_slice``,
+       ``make flow-spares-txc_top``
+     - on the finished databases: every spare cell at the place and orientation that the place
+       stage fixed, each group whole, every spare input on its group's tie net, which reaches
+       nothing else, no spare output on a net, every register within 20 um of a group's centre,
+       and each group's worst setup slack at SS among the registers in that reach
    * - Floorplan check
      - ``flow/check``; ``make flow-check`` in CI
      - slice utilization, 3:2 outline and snaps, bank pairs on the north edge, RAMs at the
@@ -542,6 +550,60 @@ report section is missing or when a line does not parse.
        reserved tracks closed, 8 balanced chains on ``scan_en``; top 6:5 outline, slice
        orientation, spine, plain channels of at most 12 um, west pin order, track alignment of
        the four copies, pin sides, reserved M7 tracks and routing layers
+
+Release 2.1: spare cells
+------------------------
+
+The spare flops have every input tied low, so they are unclocked registers that nothing reads
+and that no chain reaches. Each script that finds registers by name or by ``all_registers``
+leaves out a cell only when it is named ``spare_g<group>_<cell>`` and every pin that it has
+connected is on its group's net ``spare_g<group>_tie``. It prints how many it left out, and it
+still fails on any other cell, a functional flop renamed into the pattern included. Each was
+seen failing once on a scratch input built from the finished slice (the flop
+``cfg_idle$_DFF_P_`` left unclocked, renamed ``spare_g99_flop0``, or an added flop on no
+chain).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Script
+     - Left out (slice, top)
+     - Seen failing on
+   * - stage constraint check
+     - 62 and 90 clock pins
+     - the unclocked flop (its clock pin and the endpoints behind it are listed)
+   * - stitcher
+     - 62 and 90 flops
+     - the renamed flop (its clock is on ``core_clk``, not its tie net)
+   * - CI chain check
+     - 62 flops, 31 groups
+     - the renamed flop, an added flop on no chain, an SE pin off ``scan_en``
+   * - views' constraints check
+     - 62 and 90 clock pins
+     - the unclocked flop, the renamed flop
+   * - flat timing's unclocked count
+     - 338 clock pins (the top and four slices)
+     - a top flop with its clock tied low
+   * - scan shift check
+     - 62 and 338 flops
+     - the added flop, the renamed flop
+   * - CI equivalence proof
+     - 403 cells, 62 flops, 31 tie nets removed
+     - the added flop (read by nothing), the renamed flop
+   * - Vt mix
+     - 403 and 585 cells counted apart
+     - the renamed flop
+   * - four-state reset
+     - none; the spare flops stay unknown and are noted
+     - the unclocked flop, whose output turns unknown
+
+The equivalence proof in CI frees the registers of the placed slice rather than pairing them.
+With the spares in, it passed an added functional flop that nothing read, so it now refuses any
+register whose outputs nothing reads, spares aside. The spare report stands in for the cells
+that the scripts leave out. It was seen failing on a scratch copy of the finished slice with
+one spare moved by four sites, one spare output connected to a net and one spare removed (five
+faults, run C3).
 
 Mutant survivors
 ----------------

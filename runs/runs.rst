@@ -453,3 +453,28 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0 at every level; LVS pass
      - top 9,110.7 um2, slice 3,350.9 um2
      - ``m7_make_signoff.rst``
+   * - C1 to C3
+     - both, 869 ps, with spare cells
+     - 86fb1a0 to 11c57ae on a working build
+     - finish (GDS) at both levels; trial sign-off of both 1.15 GHz configurations on C2; records
+       written from C3
+     - slice +59.4; top +7.0, +13.2, +23.6 (flow, finish)
+     - 0
+     - slice +9.0, top +10.5, +10.7, +10.0 (flow)
+     - 0
+     - 0
+     - top 9,265.2 um2, slice 3,427.8 um2 (C3, sign-off)
+     - ``c3_spare_build.rst``
+   * - M8
+     - both, both grades
+     - 371efa1, clean checkout
+     - make signoff: SIGNOFF PASS at txc_slice_1150 and txc_top_1150 (release bars), txc_slice
+       and txc_top, every own script and both spare reports pass at 869 ps (flat +24 ps,
+       skew 63 ps, balance point 351.8 ps at SS)
+     - 869 ps: slice +60.1, top +26.6; 943 ps: slice +129.0, top +61.2 (sign-off)
+     - 0
+     - slice +9.0, top +10.1 (sign-off, FF)
+     - 0
+     - 0 at every level; LVS pass
+     - top 9,265.2 um2, slice 3,427.8 um2
+     - ``m8_make_signoff.rst``
