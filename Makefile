@@ -52,6 +52,7 @@ SHIFT_SDC_txc_top := $(call grade_sdc,txc_top,shift,$(GRADE))
 include tools/tools.mk
 include checks.mk
 include flow/flow.mk
+include eco/counter_freeze/counter_freeze.mk
 
 .PHONY: help synth-slice synth-top model test ci signoff
 

@@ -1,8 +1,3 @@
-[files]
-synth = "build/synth/txc_top/synth.v"
-def = "build/flow/txc_top/finish.def"
-gds = "build/flow/txc_top/finish.gds"
-
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"

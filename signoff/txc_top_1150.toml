@@ -1,6 +1,11 @@
 include = ["signoff/txc_top_1150.limits.toml", "signoff/txc_top.common.toml"]
 design = "designs/txc_top_1150.json"
 
+[files]
+synth = "build/synth/txc_top/synth.v"
+def = "build/flow/txc_top/finish.def"
+gds = "build/flow/txc_top/finish.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txc_top_1150.func.sdc"]

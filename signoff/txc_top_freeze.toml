@@ -1,0 +1,25 @@
+# Release 2.2: the routed top of release 2.1 with the counter freeze made
+# on it in the metal layers, and the slice of release 2.1.
+include = ["signoff/txc_top.limits.toml", "signoff/txc_top.common.toml"]
+design = "designs/txc_top_freeze.json"
+
+[files]
+synth = "build/eco/counter_freeze/synth/synth.v"
+def = "build/eco/counter_freeze/flow/txc_top/finish.def"
+gds = "build/eco/counter_freeze/flow/txc_top/finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txc_top.shift.sdc"]
+
+# The slice counts with its sign-off run at the same grade, on the same GDS.
+[[macro]]
+name = "txc_slice"
+lef = "build/flow/txc_slice/abstract/txc_slice.lef"
+gds = "build/flow/txc_slice/finish.gds"
+lib = { slow = "build/flow/txc_slice/abstract/txc_slice_slow.lib", typical = "build/flow/txc_slice/abstract/txc_slice_typical.lib", fast = "build/flow/txc_slice/abstract/txc_slice_fast.lib" }
+report = "build/signoff/txc_slice/report.json"
