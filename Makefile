@@ -49,6 +49,13 @@ SDC_txc_top := $(call grade_sdc,txc_top,func,$(GRADE))
 SHIFT_SDC_txc_slice := $(call grade_sdc,txc_slice,shift,$(GRADE))
 SHIFT_SDC_txc_top := $(call grade_sdc,txc_top,shift,$(GRADE))
 
+# USED SPARES
+# A metal-only change on a finished level lists the spare cells that it
+# used, and the own scripts read that list from SPARES_USED. Only the top of
+# release 2.2 has one. Without a list every spare must be on its tie net.
+SPARES_USED_txc_slice ?=
+SPARES_USED_txc_top ?=
+
 include tools/tools.mk
 include checks.mk
 include flow/flow.mk

@@ -16,7 +16,7 @@ IR_DIR ?= build/checks/ir_sum
 
 check-vt-mix:
 	mkdir -p $(VT_DIR)
-	python3 checks/vt_mix.py --slice $(VT_SLICE_NETLIST) --top $(VT_TOP_NETLIST) --report $(VT_DIR)/vt_mix.txt
+	SPARES_USED=$(SPARES_USED_txc_top) python3 checks/vt_mix.py --slice $(VT_SLICE_NETLIST) --top $(VT_TOP_NETLIST) --report $(VT_DIR)/vt_mix.txt
 
 check-ir-sum:
 	mkdir -p $(IR_DIR)

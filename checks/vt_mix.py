@@ -5,6 +5,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+from spares_used import UsedSpares, router_name
+
 SLVT_LIMIT_PERCENT = 32.0
 SLICE = "txc_slice"
 TOP = "txc_top"
@@ -18,7 +20,8 @@ KIT_CELL = re.compile(r"^(\w+?)_ASAP7_75t_([A-Za-z]+)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MACRO = re.compile(r"^(fakeram\w*|fakeregfile\w*)$")
 # Spare cells have every connected pin on their group's tie net. They are counted apart, not as
-# cells of the mix, so they never dilute the SLVT share.
+# cells of the mix, so they never dilute the SLVT share. A spare that a metal-only change used,
+# listed in SPARES_USED for the top, is a cell of the mix.
 SPARE = re.compile(r"^spare_g(\d+)_[a-z]+\d*$")
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
@@ -60,7 +63,7 @@ def read_netlist(path, failures):
             continue
         instance = INSTANCE.match(statement)
         if instance:
-            nets = {net for _, net in PIN.findall(instance.group(3)) if net}
+            nets = {pin: router_name(net) for pin, net in PIN.findall(instance.group(3)) if net}
             modules[current].append((instance.group(1), instance.group(2), nets))
         else:
             failures.append(f"{path}:{start}: unparsed statement: {' '.join(statement.split())[:80]}")
@@ -71,15 +74,17 @@ def read_netlist(path, failures):
     return modules
 
 
-def count_level(path, top, failures):
-    """Cells, physical-only and spare cells by flavor, macros and slice copies below top, hierarchy flattened."""
+def count_level(path, top, failures, used):
+    """Cells, physical-only, spare and used spare cells by flavor, macros and slice copies below top,
+    hierarchy flattened."""
     modules = read_netlist(path, failures)
-    tally = {"cells": Counter(), "physical": Counter(), "spares": Counter(), "macros": Counter(), "slices": 0}
+    tally = {"cells": Counter(), "physical": Counter(), "spares": Counter(), "used": Counter(), "macros": Counter(),
+             "slices": 0}
     if top not in modules:
         failures.append(f"{path}: no module {top}")
         return tally
 
-    def visit(module, copies, trail):
+    def visit(module, copies, trail, prefix=""):
         for master, name, nets in modules[module]:
             if master == SLICE and top == TOP:
                 tally["slices"] += copies
@@ -88,7 +93,7 @@ def count_level(path, top, failures):
                 if master in trail:
                     failures.append(f"{path}: module {master} instantiates itself")
                     continue
-                visit(master, copies, trail | {master})
+                visit(master, copies, trail | {master}, f"{prefix}{router_name(name)}/")
                 continue
             kit = KIT_CELL.match(master)
             if kit:
@@ -97,11 +102,15 @@ def count_level(path, top, failures):
                     failures.append(f"{path}: {name} has master {master} of no known flavor")
                 elif PHYSICAL_ONLY.match(master):
                     tally["physical"][flavor] += copies
-                elif (spare := SPARE.match(name)) and nets == {f"spare_g{spare.group(1)}_tie"}:
-                    tally["spares"][flavor] += copies
-                elif spare:
-                    failures.append(f"{path}: {name} is named as a spare cell and is on {sorted(nets)[:4]}")
-                    tally["cells"][flavor] += copies
+                elif SPARE.match(name):
+                    kind, fault = used.judge(prefix + router_name(name), master, nets)
+                    if kind == "spare":
+                        tally["spares"][flavor] += copies
+                    else:
+                        tally["cells"][flavor] += copies
+                        tally["used"][flavor] += copies * (kind == "used")
+                    if fault:
+                        failures.append(f"{path}: {fault}")
                 else:
                     tally["cells"][flavor] += copies
             elif MACRO.match(master):
@@ -110,6 +119,7 @@ def count_level(path, top, failures):
                 failures.append(f"{path}: {name} has master {master}, neither a kit cell nor a known macro")
 
     visit(top, 1, {top})
+    failures.extend(f"{path}: {fault}" for fault in used.missing())
     return tally
 
 
@@ -134,18 +144,22 @@ def say(text=""):
 
 
 # COUNTS
+# The list of used spares names cells of the top.
+used = UsedSpares()
+failures.extend(used.faults)
 levels = {}
 for level, path in ((SLICE, options.slice), (TOP, options.top)):
     if not Path(path).is_file():
         failures.append(f"{level}: no netlist at {path}")
         continue
-    levels[level] = count_level(path, level, failures)
+    levels[level] = count_level(path, level, failures, used if level == TOP else UsedSpares(""))
 
 if SLICE in levels and TOP in levels:
     if levels[TOP]["slices"] != SLICE_COPIES:
         failures.append(f"{TOP}: {levels[TOP]['slices']} instances of {SLICE}, where the floorplan places {SLICE_COPIES}")
-    overall = {"cells": Counter(), "physical": Counter(), "spares": Counter(), "macros": Counter(), "slices": 0}
-    for key in ("cells", "physical", "spares", "macros"):
+    overall = {"cells": Counter(), "physical": Counter(), "spares": Counter(), "used": Counter(), "macros": Counter(),
+               "slices": 0}
+    for key in ("cells", "physical", "spares", "used", "macros"):
         for flavor, number in levels[SLICE][key].items():
             overall[key][flavor] += SLICE_COPIES * number
         overall[key].update(levels[TOP][key])
@@ -156,6 +170,8 @@ say(f"VT MIX  SLVT at most {SLVT_LIMIT_PERCENT:g} % of cells, at each level and 
 say(f"netlists  {SLICE} {options.slice}  {TOP} {options.top}")
 say("cells are the kit's logic cells, ties and clock cells included; tap, fill and decap cells")
 say(f"are counted apart, and so are spare cells (spare_g*); macros and {SLICE} copies are not cells")
+if used:
+    say(f"spare cells listed as used in {used.path} are cells")
 say()
 say(f"{'level':<10}{'cells':>8}{'SLVT':>8}{'SLVT %':>8}{'LVT':>8}{'RVT':>8}{'physical':>10}{'spares':>8}{'macros':>8}")
 for level, tally in levels.items():
@@ -173,6 +189,9 @@ for level, tally in levels.items():
         macros[SLICE] = tally["slices"]
     listed = ", ".join(f"{master} x{number}" for master, number in macros.items()) or "none"
     say(f"{level:<10}physical-only {physical}; spares {spares}; macros {listed}")
+    if used:
+        listed_used = ", ".join(f"{flavor} {tally['used'][flavor]}" for flavor in FLAVORS.values())
+        say(f"{level:<10}used spares among the cells {listed_used}")
 if "overall" in levels:
     say(f"{'overall':<10}is {SLICE_COPIES} copies of {SLICE} and {TOP} without its slices")
 say()
