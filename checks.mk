@@ -15,10 +15,10 @@ RESET_PLUSARGS := +period_ns=$(PERIOD_NS)
 .PHONY: check-scan-slice check-scan-top check-four-state-slice check-four-state-top
 
 check-scan-slice:
-	$(CHECK_ENV) bash tools/scan_shift.sh txc_slice $(CHECKS_DIR)/scan_slice $(CHECK_SLICE_NETLIST)
+	$(CHECK_ENV) SPARES_USED=$(SPARES_USED_txc_slice) bash tools/scan_shift.sh txc_slice $(CHECKS_DIR)/scan_slice $(CHECK_SLICE_NETLIST)
 
 check-scan-top:
-	$(CHECK_ENV) bash tools/scan_shift.sh txc_top $(CHECKS_DIR)/scan_top $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
+	$(CHECK_ENV) SPARES_USED=$(SPARES_USED_txc_top) bash tools/scan_shift.sh txc_top $(CHECKS_DIR)/scan_top $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
 
 check-four-state-slice:
 	$(CHECK_ENV) bash tools/four_state.sh txc_slice $(CHECKS_DIR)/four_state_slice_rtl rtl $(RESET_PLUSARGS)

@@ -2,6 +2,10 @@
 import argparse
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "checks"))
+from spares_used import UsedSpares, router_name
 
 TOKEN = re.compile(
     r"\\\S+"                    # escaped identifier
@@ -265,6 +269,7 @@ class Design:
         self.memo = {}
         self.pins = {}
         self.false_spares = []
+        self.used = []
 
     def cell_kind(self, cell):
         """buffer, inverter, scan, flop, other for a library module."""
@@ -394,9 +399,10 @@ class Design:
         self.memo[key] = (flops, inversions, net, cells)
         return self.memo[key]
 
-    def all_flops(self, name, spare=None, prefix=""):
-        """Every flop below a module: (path, scan, flop or spare). A flop whose name matches spare
-        is a spare when every pin it has connected is on its group's net spare_g<group>_tie."""
+    def all_flops(self, name, spare, used, prefix=""):
+        """Every flop below a module: (path, scan, flop or spare). A cell whose name matches spare is
+        judged against the used spares: a spare flop has every pin it has connected on its group's
+        net spare_g<group>_tie, a used one is traced as any other cell, and the rest are false."""
         module = self.modules[name]
         found = []
         for cell, instance, pins in module.instances:
@@ -404,19 +410,21 @@ class Design:
             if child is None:
                 raise TraceError(f"{name}: no model or netlist for {cell} ({instance})")
             if not child.is_library:
-                found.extend(self.all_flops(cell, spare, f"{prefix}{instance}/"))
+                found.extend(self.all_flops(cell, spare, used, f"{prefix}{instance}/"))
                 continue
             kind = self.cell_kind(cell)[0]
-            if kind not in ("scan", "flop"):
-                continue
-            named = spare.fullmatch(instance) if spare else None
-            if named:
-                nets = {bit for expression in pins.values() if expression for bit in expand(module, expression)}
-                if nets == {f"spare_g{named.group(1)}_tie"}:
+            if spare and spare.fullmatch(instance):
+                nets = {pin: router_name(bit) if bit else "a constant"
+                        for pin, expression in pins.items() if expression for bit in expand(module, expression)}
+                judged, fault = used.judge(prefix + router_name(instance), cell, nets)
+                if fault:
+                    self.false_spares.append(fault)
+                if judged == "used":
+                    self.used.append((prefix + instance, kind))
+                if judged == "spare" and kind in ("scan", "flop"):
                     kind = "spare"
-                else:
-                    self.false_spares.append(f"{prefix}{instance} is named as a spare and is on {sorted(map(str, nets))[:4]}")
-            found.append((prefix + instance, kind))
+            if kind in ("scan", "flop", "spare"):
+                found.append((prefix + instance, kind))
         return found
 
 
@@ -469,8 +477,12 @@ def main():
 
         # FLOPS OFF THE CHAINS
         # Spare flops are off the chains by design and are counted apart.
+        # A list of used spares (SPARES_USED) names cells of the top.
         allowed = [re.compile(pattern) for pattern in args.off_chain]
-        flops = design.all_flops(args.top, re.compile(args.spare) if args.spare else None)
+        used = UsedSpares()
+        design.false_spares.extend(used.faults)
+        flops = design.all_flops(args.top, re.compile(args.spare) if args.spare else None, used)
+        design.false_spares.extend(used.missing())
         spares = [path for path, kind in flops if kind == "spare"]
         off_chain = [(path, kind) for path, kind in flops if kind != "spare" and path not in on_chain]
         unexplained = [path for path, kind in off_chain
@@ -492,7 +504,13 @@ def main():
             report.write(f"off chain {kind} {path}\n")
         for path in spares:
             report.write(f"spare {path}\n")
+        for path, kind in design.used:
+            report.write(f"used spare {kind} {path}" + (f" on chain {on_chain[path]}" if path in on_chain else "") + "\n")
     print(f"TRACE chains {len(chains)} flops {len(on_chain)} off chain {len(off_chain)} spare {len(spares)}")
+    if used:
+        used_flops = [path for path, kind in design.used if kind in ("scan", "flop")]
+        print(f"TRACE used spares {len(design.used)} cells from {used.path}: flops {len(used_flops)}, "
+              f"on the chains {sum(path in on_chain for path in used_flops)}")
     for path in unexplained:
         print(f"TRACE FAIL flop on no chain: {path}", file=sys.stderr)
     for fault in design.false_spares:
