@@ -51,11 +51,15 @@ boxes=()
 
 # NETLIST COPY
 # Spare cells (spare_g<group>_<cell>, every connected pin on the group's net spare_g<group>_tie) are
-# unread by design and leave the copy with their tie nets. A cell of that name wired otherwise is
-# refused. eqcheck lets an unread register pass when registers are free, so any other register whose
-# outputs nothing reads is refused here, whatever the claim.
-python3 - "$netlist" "$work/in/net.v" <<'EOF'
-import re, sys
+# unread by design and leave the copy with their tie nets. A spare that a metal-only change used, as
+# the list in SPARES_USED gives it, stays as any other cell, and so does its group's tie cell while a
+# used cell still reads the tie net. Any other cell of that name wired otherwise is refused. eqcheck
+# lets an unread register pass when registers are free, so any other register whose outputs nothing
+# reads is refused here, whatever the claim.
+python3 - "$netlist" "$work/in/net.v" "$root" <<'EOF'
+import os, re, sys
+sys.path.insert(0, os.path.join(sys.argv[3], "checks"))
+from spares_used import UsedSpares, router_name
 text = open(sys.argv[1]).read()
 header = re.search(r"\bmodule\s+\w+\s*\((.*?)\);", text, re.S)
 ports = [name.strip() for name in header[1].split(",")]
@@ -67,29 +71,43 @@ if count != 1:
 
 instance = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)\s*\((\s*\..*?)\);[ \t]*\n", re.S | re.M)
 pin = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+used = UsedSpares()
 spares = []
-faults = []
+kept = []
+faults = list(used.faults)
 for match in instance.finditer(text):
     name = match[2]
     if not name.startswith("spare_g"):
         continue
-    group = re.fullmatch(r"spare_g(\d+)_[a-z]+\d*", name)
-    nets = {net for _, net in pin.findall(match[3]) if net}
-    if group is None or nets != {f"spare_g{group[1]}_tie"}:
-        faults.append(f"{name} ({match[1]}) is named as a spare cell and is on {sorted(nets)[:4]}")
+    nets = {pin_name: router_name(net) for pin_name, net in pin.findall(match[3]) if net}
+    kind, fault = used.judge(router_name(name), match[1], nets)
+    if fault:
+        faults.append(f"{fault} ({match[1]})")
+    elif kind == "spare":
+        spares.append((match.span(), match[1], re.fullmatch(r"spare_g(\d+)_(\w+)", name).groups()))
     else:
-        spares.append((match.span(), match[1], group[1]))
+        kept.append((match[1], nets))
+faults.extend(used.missing())
 if faults:
     sys.exit("equivalence: " + "\n  ".join(faults))
+read_ties = {net for _, nets in kept for net in nets.values() if re.fullmatch(r"spare_g\d+_tie", net)}
+spares = [spare for spare in spares if not (spare[2][1] == "tielo" and f"spare_g{spare[2][0]}_tie" in read_ties)]
 for (begin, end), _, _ in reversed(spares):
     text = text[:begin] + text[end:]
-groups = {group for _, _, group in spares}
-text, ties = re.subn(r"^[ \t]*wire[ \t]+spare_g(\d+)_tie[ \t]*;[ \t]*\n", lambda m: "" if m[1] in groups else m[0], text, flags=re.M)
-left = sorted(set(re.findall(r"\bspare_g\d+_tie\b", text)))
+groups = {group for _, _, (group, _) in spares}
+dropped = {f"spare_g{group}_tie" for group in groups} - read_ties
+declaration = re.compile(r"^[ \t]*wire[ \t]+(spare_g\d+_tie)[ \t]*;[ \t]*\n", re.M)
+ties = sum(1 for match in declaration.finditer(text) if match[1] in dropped)
+text = declaration.sub(lambda match: "" if match[1] in dropped else match[0], text)
+left = sorted(set(re.findall(r"\bspare_g\d+_tie\b", text)) - read_ties)
 if left:
     sys.exit(f"equivalence: tie nets of spare cells are still used: {left[:4]}")
 flops = sum(1 for _, master, _ in spares if master.startswith("SDF"))
 print(f"equivalence: removed {len(spares)} spare cells ({flops} flops) of {len(groups)} groups and {ties} tie nets")
+if used:
+    used_flops = sum(1 for master, _ in kept if master.startswith("SDF"))
+    print(f"equivalence: kept {len(kept)} used spare cells ({used_flops} flops) from {used.path},"
+          f" and {len(read_ties)} tie cells whose net they read")
 
 # Unread registers. A net is read where another pin or an assign names it, or where it is a port.
 outputs = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", text, re.M))
@@ -137,7 +155,7 @@ clock: $clocks
 constants: {scan_en: 0}
 hints: ['in/stages']
 budget_wall_s: $wall
-threads: 8
+threads: ${EQCHECK_THREADS:-8}
 report_json: report.json
 log_file: eqcheck.log
 EOF

@@ -15,6 +15,9 @@ for netlist in "$@"; do
   netlists+=("$(realpath -m "$netlist")")
 done
 work=$(realpath -m "$work")
+if [[ -n ${SPARES_USED:-} ]]; then
+  export SPARES_USED=$(realpath -m "$SPARES_USED")
+fi
 cd "$(dirname "$0")/.."
 
 simulator=${SIMULATOR:-poppy}
@@ -67,7 +70,8 @@ python3 tests/scan/cell_models.py --kit "$kit" --out "$work/cells/derived.v" "${
 # Each scan_out is traced back through buffers, inverters and scan flops to
 # its scan_in. Only the reset synchronizers and the spare flops may stand
 # off the chains. A spare flop has every pin on its group's tie net, and is
-# counted apart.
+# counted apart. A spare that a metal-only change used, listed in the file
+# that SPARES_USED names, is traced as any other cell.
 libraries=()
 while read -r model; do
   libraries+=(--library "$model")
@@ -85,6 +89,11 @@ traced=$(wc -l < "$work/chains.txt")
 spares=$(sed -n 's/^TRACE chains .* spare \([0-9][0-9]*\)$/\1/p' "$work/trace.log")
 [[ $spares =~ ^[0-9]+$ ]] || fail "no count of spare flops in $work/trace.log"
 echo "SCAN $level spare flops off the chains $spares"
+if [[ -n ${SPARES_USED:-} ]]; then
+  used=$(sed -n 's/^TRACE used spares \([0-9][0-9]*\) cells .*/\1/p' "$work/trace.log")
+  [[ $used =~ ^[0-9]+$ ]] || fail "no count of used spares in $work/trace.log"
+  echo "SCAN $level used spares $used, listed in $SPARES_USED"
+fi
 
 # SHIFT
 status=0
