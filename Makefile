@@ -137,7 +137,7 @@ ci-place-slice: synth-slice
 	touch $(CI_DIR)/steps/place-slice
 
 ci-equivalence-slice: ci-place-slice
-	$(EQUIVALENCE) txc_slice $(SLICE_PLACED_NETLIST) $(SYNTH_DIR)/txc_slice/stages $(CI_DIR)/equivalence_slice $(SLICE_RTL)
+	SPARES_USED=$(SPARES_USED_txc_slice) $(EQUIVALENCE) txc_slice $(SLICE_PLACED_NETLIST) $(SYNTH_DIR)/txc_slice/stages $(CI_DIR)/equivalence_slice $(SLICE_RTL)
 	touch $(CI_DIR)/steps/equivalence-slice
 
 # The layout is built at the grade's constraints, so the early checks run at that grade.
