@@ -361,6 +361,9 @@ A metal-only change uses them as follows.
   own clock, or stay tied low and off the chains, where the scan check lists it.
 - Only the changed nets are routed again, and the change is signed off with ``[frozen]``
   holding ``base_layers``, ``pins``, ``pin_order`` and ``outline`` from release 2.1.
+- The change lists the spares that it used, one row for each connected pin (group, cell,
+  master, pin and net). The project's checks read that list, and the level's hand-off spare
+  list then marks each cell ``used`` or ``free`` in a last column, ``used``.
 
 A metal-only change cannot resize, swap Vt or add a buffer, and one LVT spare stage with its
 detour to a group costs about 40 to 50 ps at SS. The group list therefore gives, for each

@@ -23,10 +23,11 @@ MACROS_txc_slice := fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64
 MACROS_txc_top := fakeregfile_64x64 fakeregfile_128x64
 
 # The abstract and timing-view scripts read a finished layout and are inputs
-# of the views alone, and the path classes script of its report alone.
+# of the views alone, the path classes script of its report alone, and the
+# spare report and the reader of the used spares of the own scripts alone.
 FLOW_VIEW_LIB := $(FLOW_ROOT)/lib/abstract.tcl $(FLOW_ROOT)/lib/timing_view.tcl
 FLOW_REPORT_LIB := $(FLOW_ROOT)/lib/path_classes.tcl
-FLOW_SPARE_REPORT := $(FLOW_ROOT)/lib/spare_report.tcl
+FLOW_SPARE_REPORT := $(FLOW_ROOT)/lib/spare_report.tcl $(FLOW_ROOT)/lib/spares_used.tcl
 FLOW_LIB := $(filter-out $(FLOW_VIEW_LIB) $(FLOW_REPORT_LIB) $(FLOW_SPARE_REPORT),$(wildcard $(FLOW_ROOT)/lib/*.tcl)) $(FLOW_ROOT)/rules/tracks.tcl $(RULES_FILE)
 
 # The slice views come from its finished layout. CI plans the top against
@@ -213,11 +214,12 @@ $(foreach block,txc_slice txc_top,$(eval $(call path_classes,$(block))))
 # SPARE REPORT
 # Each block's finished layout against the spare groups that its place
 # stage fixed: every cell there and whole, inputs tied, outputs open, the
-# reach from every register, and the slack around each group.
+# reach from every register, and the slack around each group. The spares
+# that a metal-only change used are held to its list instead.
 define spare_report
 .PHONY: flow-spares-$(1)
-flow-spares-$(1): $(FLOW_BUILD)/$(1)/finish.odb $(FLOW_SPARE_REPORT) $(FLOW_ROOT)/lib/spares.tcl $(FLOW_ROOT)/$(1)/setup.tcl
-	$$(call run_stage,$(1),../lib/spare_report,spares,SPARES_BLOCK=$(1))
+flow-spares-$(1): $(FLOW_BUILD)/$(1)/finish.odb $(FLOW_SPARE_REPORT) $(FLOW_ROOT)/lib/spares.tcl $(FLOW_ROOT)/$(1)/setup.tcl $(SPARES_USED_$(1))
+	$$(call run_stage,$(1),../lib/spare_report,spares,SPARES_BLOCK=$(1) SPARES_USED=$(SPARES_USED_$(1)))
 	@grep '^SPARES' $(FLOW_BUILD)/$(1)/spares.log | tail -2
 endef
 

@@ -2,6 +2,7 @@ set level $::env(SPARES_BLOCK)
 source [file join [file dirname [info script]] .. $level setup.tcl]
 source [file join $flow_dir steps parasitics.tcl]
 source [file join $flow_dir lib spares.tcl]
+source [file join $flow_dir lib spares_used.tcl]
 set_thread_count 4
 
 # DATABASE
@@ -29,6 +30,15 @@ proc fault {text} {
   lappend ::faults $text
   puts "SPARES fault: $text"
 }
+
+# USED SPARES
+# A spare that a metal-only change used keeps its place, and its pins must
+# be on the nets that the change's list gives them.
+if {[catch {spares_used_read} used]} {
+  fault $used
+  set used [dict create]
+}
+set used_nets [dict create]
 
 # PLACES OF THE PLACE STAGE
 set listed [dict create]
@@ -85,7 +95,8 @@ dict for {name place} $listed {
 
 # CONNECTIONS
 # Every input and the tie cell's output on the group's tie net, which
-# reaches nothing else, and every other output open.
+# reaches nothing else, and every other output open. A listed cell is held
+# to its rows instead.
 dict for {group cells} $groups {
   foreach cell [dict keys $expected] {
     if {![dict exists $cells $cell]} {
@@ -94,6 +105,21 @@ dict for {group cells} $groups {
   }
   set tie_name spare_g${group}_tie
   dict for {cell inst} $cells {
+    if {[dict exists $used [$inst getName]]} {
+      set nets [dict create]
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+        }
+      }
+      lassign [spare_judge $used [$inst getName] [[$inst getMaster] getName] $nets] kind text
+      if {$kind eq "used"} {
+        dict set used_nets [$inst getName] $nets
+      } else {
+        fault $text
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} {
@@ -125,6 +151,12 @@ dict for {group cells} $groups {
   }
 }
 
+foreach name [dict keys $used] {
+  if {[$block findInst $name] eq "NULL" || ![string match spare_g* $name]} {
+    fault "$name is listed as used and is no spare cell of the layout"
+  }
+}
+
 # GROUP CENTRES
 set centres [dict create]
 dict for {group cells} $groups {
@@ -138,7 +170,7 @@ dict for {group cells} $groups {
 
 # REACH AND SLACK
 # A register's slack is the worst setup slack through any of its pins at
-# the slow corner, in the functional mode.
+# the slow corner, in the functional mode. A used spare flop is a register.
 set registers 0
 set farthest 0.0
 set farthest_name ""
@@ -146,7 +178,7 @@ set group_registers [dict create]
 set group_slack [dict create]
 foreach cell [all_registers -edge_triggered -cells] {
   set name [get_full_name $cell]
-  if {[string match spare_g* $name]} {
+  if {[string match spare_g* $name] && ![dict exists $used_nets $name]} {
     continue
   }
   set inst [$block findInst $name]
@@ -195,10 +227,15 @@ dict for {group cells} $groups {
 }
 
 # REPORT AND SPARE LIST
-# The time unit of the timer's slack is the constraints' (ps).
+# The time unit of the timer's slack is the constraints' (ps). With a list
+# of used spares, the spare list marks each cell used or free.
 set report [open [file join $build_dir spares.rpt] w]
 set list_file [open [file join $build_dir spares.tsv] w]
-puts $list_file [join {group cell master x_um y_um orient} \t]
+set columns {group cell master x_um y_um orient}
+if {[dict size $used] > 0} {
+  lappend columns used
+}
+puts $list_file [join $columns \t]
 set group_file [open [file join $build_dir spare_groups.tsv] w]
 puts $group_file [join {group x_um y_um registers_within_20um worst_setup_slack_ps} \t]
 puts $report [format "%s: %d spare groups, %d spare cells, %d registers, farthest register %.2f um from a group centre (%s)" \
@@ -212,8 +249,19 @@ foreach group [lsort -integer [dict keys $groups]] {
   dict for {cell inst} [dict get $groups $group] {
     lassign [$inst getLocation] cell_x cell_y
     set master [[$inst getMaster] getName]
-    puts $list_file [join [list $group $cell $master [format %.3f [dbu $cell_x]] [format %.3f [dbu $cell_y]] [$inst getOrient]] \t]
-    puts $report [format "  %-20s %-22s %9.3f %9.3f %s" [$inst getName] $master [dbu $cell_x] [dbu $cell_y] [$inst getOrient]]
+    set row [list $group $cell $master [format %.3f [dbu $cell_x]] [format %.3f [dbu $cell_y]] [$inst getOrient]]
+    set line [format "  %-20s %-22s %9.3f %9.3f %s" [$inst getName] $master [dbu $cell_x] [dbu $cell_y] [$inst getOrient]]
+    if {[dict size $used] > 0} {
+      lappend row [expr {[dict exists $used_nets [$inst getName]] ? "used" : "free"}]
+    }
+    if {[dict exists $used_nets [$inst getName]]} {
+      append line " used:"
+      dict for {pin net} [dict get $used_nets [$inst getName]] {
+        append line " $pin=$net"
+      }
+    }
+    puts $list_file [join $row \t]
+    puts $report $line
   }
 }
 foreach text $faults {
@@ -227,6 +275,9 @@ set slacks [dict values $group_slack]
 if {[llength $slacks] == 0} {
   fault "no group has a timed register within reach"
   set slacks {0.0}
+}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  puts "SPARES $level [dict size $used_nets] cells used as $::env(SPARES_USED) lists them, the others free"
 }
 puts [format "SPARES %s %d groups, %d cells, farthest register %.2f um, group slack %s to %s ps" $level [dict size $groups] \
   $spare_cells $farthest [format %.1f [tcl::mathfunc::min {*}$slacks]] [format %.1f [tcl::mathfunc::max {*}$slacks]]]
