@@ -39,7 +39,7 @@ define flat_session
 	  FLAT_TOP_SPEF=$(subst %,$(2),$(FLAT_TOP_SPEF)) FLAT_SLICE_SPEF=$(subst %,$(2),$(FLAT_SLICE_SPEF)) \
 	  FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_MACROS="$(FLAT_MACROS)" \
 	  FLAT_BALANCE_POINT=$(FLAT_BALANCE_POINT_$(2)) FLAT_BLOCK_INSERTION=$(FLAT_BLOCK_INSERTION_$(2)) \
-	  FLAT_MEAN_TOLERANCE=$(FLAT_MEAN_TOLERANCE) \
+	  FLAT_MEAN_TOLERANCE=$(FLAT_MEAN_TOLERANCE) SPARES_USED=$(SPARES_USED_txc_top) \
 	  timeout $(FLAT_TIME_LIMIT) $(PNR) -threads $(FLAT_THREADS) checks/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
 	  echo $$? > $(FLAT_DIR)/$(1)_$(2).status; \
 	  grep '^FLAT ' $(FLAT_DIR)/$(1)_$(2).log || echo "FLAT $(1) $(2) error no result FAIL"

@@ -133,6 +133,8 @@ if {[catch {
 
   # LIBRARIES
   source flow/lib/kit.tcl
+  source flow/lib/spares_used.tcl
+  set used [spares_used_read]
   kit_read_libraries $corner $::env(FLAT_MACROS)
 
   # NETLISTS
@@ -295,14 +297,29 @@ if {[catch {
 
   # CLOCKED REGISTERS
   # Spare flops (spare_g*) have every input tied low, clock included, so they
-  # are left out and counted.
+  # are left out and counted. A spare of the top that a metal-only change
+  # used, as its list gives it, is timed as any other cell, and a spare off
+  # its tie net that the list leaves out fails.
+  lassign [spares_judge_all $used] spare_kinds spare_faults
+  if {[dict size $used] > 0 || [llength $spare_faults] > 0} {
+    judge spare_faults [llength $spare_faults] cells [expr {![llength $spare_faults]}]
+    set counts [dict create spare 0 used 0 fault 0]
+    foreach kind [dict values $spare_kinds] {
+      dict incr counts $kind
+    }
+    note spare_cells [dict get $counts spare] tied [dict get $counts used] used of [dict size $used] listed
+    foreach text [lrange $spare_faults 0 9] {
+      note spare_fault $text
+    }
+  }
   set unclocked {}
   set spare_pins 0
   foreach pin [all_registers -clock_pins] {
     if {[llength [get_property $pin clocks]]} {
       continue
     }
-    if {[string match spare_g* [get_property [$pin instance] name]]} {
+    set cell [get_full_name [$pin instance]]
+    if {[dict exists $spare_kinds $cell] && [dict get $spare_kinds $cell] eq "spare"} {
       incr spare_pins
     } else {
       lappend unclocked [get_full_name $pin]
