@@ -44,13 +44,14 @@ proc spares_used_read {} {
   return $used
 }
 
-# Connected pins of a linked cell and their nets, by full name.
+# Connected pins of a linked cell and their nets, by full name. Some
+# timers give an open pin a null net, which has no name.
 proc spare_pin_nets {cell} {
   set nets [dict create]
   foreach pin [get_pins -quiet -of_objects $cell] {
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 1} {
-      dict set nets [get_property $pin lib_pin_name] [get_full_name $net]
+    if {[llength $net] == 1 && ![catch {get_full_name $net} name]} {
+      dict set nets [get_property $pin lib_pin_name] $name
     }
   }
   return $nets

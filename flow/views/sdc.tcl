@@ -1,5 +1,6 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source [file join $flow_dir lib kit.tcl]
+source [file join $flow_dir lib spares_used.tcl]
 
 set_thread_count 4
 
@@ -146,7 +147,13 @@ foreach {side check} {max setup min hold} {
 # Spare cells have every input on their group's tie net, so their flops
 # are unclocked. A listed pin of a spare cell on that net is left out and
 # counted. Every other item is kept, and so is a warning whose count
-# differs from the items listed under it.
+# differs from the items listed under it. A spare that a metal-only change
+# used, as its list gives it, is checked as any other cell, and a spare off
+# its tie net that the list leaves out is a fault.
+lassign [spares_judge_all [spares_used_read]] spare_kinds spare_faults
+foreach text $spare_faults {
+  puts $out "fault $text"
+}
 tee -variable setup_messages -quiet {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
 set spare_pins 0
 set warning ""
@@ -170,7 +177,8 @@ foreach line [split $setup_messages \n] {
     continue
   }
   incr listed
-  if {$warning ne "" && [regexp {^spare_g([0-9]+)_[a-z0-9]+/[A-Z0-9]+$} $item -> group]} {
+  if {$warning ne "" && [regexp {^(spare_g([0-9]+)_[a-z0-9]+)/[A-Z0-9]+$} $item -> cell group]
+      && [dict exists $spare_kinds $cell] && [dict get $spare_kinds $cell] eq "spare"} {
     # A pin on no net gives a null net object, which has no name.
     set net [get_nets -quiet -of_objects [get_pins -quiet $item]]
     if {[llength $net] == 1 && ![catch {get_full_name $net} net_name] && $net_name eq "spare_g${group}_tie"} {
@@ -183,5 +191,13 @@ foreach line [split $setup_messages \n] {
 close_warning
 puts $out "spare $spare_pins"
 puts "SDC $level $role $corners left out $spare_pins pins of spare cells"
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set used_cells [llength [lsearch -all -exact [dict values $spare_kinds] used]]
+  puts $out "used $used_cells"
+  puts "SDC $level $role $corners $used_cells used spare cells as $::env(SPARES_USED) lists them"
+}
+if {[llength $spare_faults] > 0} {
+  puts "SDC $level $role $corners [llength $spare_faults] faults of spare cells: [lindex $spare_faults 0]"
+}
 close $out
 file rename -force $::env(VIEW_TIMES).tmp $::env(VIEW_TIMES)

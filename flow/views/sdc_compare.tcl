@@ -12,7 +12,7 @@ set tolerance 1.0
 # TIMES FILES
 proc read_times {path} {
   set source [open $path]
-  set times [dict create session {} worst {} ends {} checks {} spare {}]
+  set times [dict create session {} worst {} ends {} checks {} spare {} used {} faults {}]
   foreach line [split [read $source] \n] {
     switch -- [lindex $line 0] {
       session {
@@ -40,6 +40,15 @@ proc read_times {path} {
         }
         dict set times spare [lindex $line 1]
       }
+      used {
+        if {[dict get $times used] ne "" || ![string is integer -strict [lindex $line 1]] || [llength $line] != 2} {
+          error "sdc compare: unreadable or second count of used spare cells in $path: $line"
+        }
+        dict set times used [lindex $line 1]
+      }
+      fault {
+        dict lappend times faults [lrange $line 1 end]
+      }
       "" {}
       default {
         error "sdc compare: unreadable line in $path: $line"
@@ -63,6 +72,7 @@ proc read_times {path} {
 
 # COMPARISON
 set rows {}
+set used_rows {}
 set faults {}
 foreach {project_path handoff_path} $pairs {
   set project [read_times $project_path]
@@ -108,9 +118,18 @@ foreach {project_path handoff_path} $pairs {
       lappend faults "$level $corner $check: $apart endpoints more than $tolerance ps apart, $missing untimed, $added timed only by the written file"
     }
   }
-  # Spare cells' pins are left out of both setup checks, and alike.
+  # Spare cells' pins are left out of both setup checks, and alike. Used
+  # spares are counted alike too, where a list names them.
   if {[dict get $project spare] != [dict get $handoff spare]} {
     lappend faults "$level $corner spare pins left out: [dict get $handoff spare] on the written file, [dict get $project spare] on the project's constraints"
+  }
+  if {[dict get $project used] ne [dict get $handoff used]} {
+    lappend faults "$level $corner used spare cells: '[dict get $handoff used]' on the written file, '[dict get $project used]' on the project's constraints"
+  } elseif {[dict get $project used] ne ""} {
+    lappend used_rows "$level $corner [dict get $project used]"
+  }
+  foreach finding [lsort -unique [concat [dict get $project faults] [dict get $handoff faults]]] {
+    lappend faults "$level $corner spare cell: $finding"
   }
   foreach finding [dict get $handoff checks] {
     lappend faults "$level $corner check_setup on the written file: $finding"
@@ -125,4 +144,7 @@ puts $report "Written constraints against the project's, slack in ps"
 puts $report [format "%-10s %-6s %-6s %10s %10s %8s %8s %8s %6s %6s %6s %6s" level corner check project written change \
   endpoints widest apart untimed added spares]
 puts $report [join $rows \n]
+if {[llength $used_rows] > 0} {
+  puts $report "Used spare cells, the same under both: [join $used_rows {, }]"
+}
 close_report $report $report_path $faults

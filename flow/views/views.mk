@@ -77,7 +77,8 @@ $(VIEWS_DIR)/$(1)/$(1).spef: $(VIEW_FLOW)/$(1)/finish.spef $(VIEW_FLOW)/$(1)/fin
 
 # The spare list, each cell with its master and place, and each group with
 # the worst setup slack at the slow corner among the registers in its reach,
-# as the spare report wrote them from the finished layout.
+# as the spare report wrote them from the finished layout. After a
+# metal-only change the list marks each cell used or free.
 $(VIEWS_DIR)/$(1)/$(1).spares.tsv: $(VIEW_FLOW)/$(1)/spares.tsv $(VIEW_FLOW)/$(1)/finish.odb
 	$$(call view_copy,$$<,$(VIEW_FLOW)/$(1)/finish.odb,$(VIEW_FLOW)/$(1)/finish.inputs)
 
@@ -115,7 +116,7 @@ view_block_lefs = $(foreach block,$(VIEW_BLOCKS_$(1)),$(VIEWS_DIR)/$(block)/$(bl
 
 # Inputs of every constraints session of a level, beside the constraints.
 view_sdc_inputs = $(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1).spef $(call view_block_lefs,$(1)) \
-  $(VIEWS_ROOT)/sdc.tcl $(FLOW_ROOT)/lib/kit.tcl
+  $(VIEWS_ROOT)/sdc.tcl $(FLOW_ROOT)/lib/kit.tcl $(FLOW_ROOT)/lib/spares_used.tcl $(SPARES_USED_$(1))
 
 # Runs the constraints script on the handed-off views, in the timer that
 # sign-off uses. Arguments: level, log name, corners, variables.
@@ -123,7 +124,7 @@ define view_sdc_run
 	@mkdir -p $(@D) $(VIEWS_WORK)/$(1)
 	VIEW_LEVEL=$(1) VIEW_MACROS="$(MACROS_$(1))" VIEW_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v \
 	  VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1).spef VIEW_CORNERS="$(3)" VIEW_BLOCK_LIBS="$(call view_block_libs,$(1),$(3))" \
-	  VIEW_BLOCK_LEFS="$(call view_block_lefs,$(1))" $(4) \
+	  VIEW_BLOCK_LEFS="$(call view_block_lefs,$(1))" SPARES_USED=$(SPARES_USED_$(1)) $(4) \
 	  $(OPENROAD) -no_init -no_splash -threads 4 -exit $(VIEWS_ROOT)/sdc.tcl > $(VIEWS_WORK)/$(1)/$(2).log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/$(1)/$(2).log; exit 1; }
 	@grep '^SDC' $(VIEWS_WORK)/$(1)/$(2).log
