@@ -86,11 +86,11 @@ for match in instance.finditer(text):
     elif kind == "spare":
         spares.append((match.span(), match[1], re.fullmatch(r"spare_g(\d+)_(\w+)", name).groups()))
     else:
-        kept.append((match[1], nets))
+        kept.append((match[1], nets, name))
 faults.extend(used.missing())
 if faults:
     sys.exit("equivalence: " + "\n  ".join(faults))
-read_ties = {net for _, nets in kept for net in nets.values() if re.fullmatch(r"spare_g\d+_tie", net)}
+read_ties = {net for _, nets, _ in kept for net in nets.values() if re.fullmatch(r"spare_g\d+_tie", net)}
 spares = [spare for spare in spares if not (spare[2][1] == "tielo" and f"spare_g{spare[2][0]}_tie" in read_ties)]
 for (begin, end), _, _ in reversed(spares):
     text = text[:begin] + text[end:]
@@ -105,9 +105,11 @@ if left:
 flops = sum(1 for _, master, _ in spares if master.startswith("SDF"))
 print(f"equivalence: removed {len(spares)} spare cells ({flops} flops) of {len(groups)} groups and {ties} tie nets")
 if used:
-    used_flops = sum(1 for master, _ in kept if master.startswith("SDF"))
-    print(f"equivalence: kept {len(kept)} used spare cells ({used_flops} flops) from {used.path},"
+    used_flops = [name for master, _, name in kept if master.startswith("SDF")]
+    print(f"equivalence: kept {len(kept)} used spare cells ({len(used_flops)} flops) from {used.path},"
           f" and {len(read_ties)} tie cells whose net they read")
+    if used_flops:
+        print(f"equivalence: eqcheck pairs registers by name, and these used spare flops keep theirs: {used_flops[:4]}")
 
 # Unread registers. A net is read where another pin or an assign names it, or where it is a port.
 outputs = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", text, re.M))
