@@ -605,6 +605,140 @@ that the scripts leave out. It was seen failing on a scratch copy of the finishe
 one spare moved by four sites, one spare output connected to a net and one spare removed (five
 faults, run C3).
 
+Release 2.2: used spares
+------------------------
+
+The counter freeze of release 2.2 is made on the 2.1 top from spare cells near the ring node.
+Its stage lists the spares that it used in
+``build/eco/counter_freeze/flow/txc_top/spares_used.tsv``, tab-separated with the header
+``group cell master pin net`` and one row for each connected pin of a used cell
+(``11 spare_g11_inv0 INVx2_ASAP7_75t_L A _21524_``). Every own script that
+leaves spares out reads that list from the environment variable ``SPARES_USED``. Make gives it
+``SPARES_USED_txc_top`` for the top and ``SPARES_USED_txc_slice`` for the slice, both empty
+unless set, and only the ECO's top has a list. Each script judges every cell named
+``spare_g<group>_<cell>`` in what it reads:
+
+- a listed cell must have exactly the nets of its rows, and is then counted, traced and timed as
+  any other cell;
+- a cell that the list leaves out, with every connected pin on its group's tie net, is left out
+  and counted as in release 2.1;
+- a cell off its tie net that the list leaves out fails, and so do a listed cell that is still
+  tied, a listed cell that is not there and a row whose pin is open or on another net.
+
+Without a list no spare counts as used, so a 2.1 build gives the counts, reports and verdicts it
+gave before, and an ECO'd top checked without its list fails. With a list, the spare report
+gives each used cell's nets and writes a last column ``used`` (``used`` or ``free``) into the
+level's spare list, which the views hand off.
+
+We checked every script on scratch copies of the 2.1 top, built in the build folder with the
+router's Tcl from the finished database, since the ECO's database does not exist yet:
+
+- copy A: ``spare_g11_flop0`` takes every connection of the ring shadow flop
+  ``u_ring_node.shadow_counter_q[114]``, which leaves the copy, so it is clocked from the
+  ``ring_clk`` leaf ``clknet_leaf_8_ring_clk``, its SE is on the ``scan_en`` tree and its SI
+  and QN are in chain 36 (``scan_in[36]`` to ``scan_out[36]``). ``spare_g11_inv0`` and
+  ``spare_g11_inv1`` in series drive its D. The list has 9 rows;
+- copy B: ``spare_g11_inv0`` and ``spare_g11_inv1`` alone, in series on the D of that shadow
+  flop, which stays (4 rows);
+- copy C: copy B with ``spare_g11_nor0``, its B still on the tie net, in place of
+  ``spare_g11_inv0``;
+- bad lists of copy A: ``spare_g11_nor0`` listed while tied, ``spare_g11_inv1/Y`` listed on
+  another net, and a ``spare_g99_inv0`` that the layout lacks.
+
+The copies keep the 2.1 wiring and parasitics, so the two new nets are unannotated and the
+rewired pins have stale wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Script
+     - Input
+     - Result
+   * - spare report
+     - A with its list
+     - PASS, 3 cells used with their nets, 45 groups of 585 cells whole, the used flop among
+       11,076 registers
+   * -
+     - A without a list
+     - FAIL, 9 faults (``spare_g11_flop0/CLK is not on spare_g11_tie`` and the like)
+   * -
+     - A with each bad list
+     - FAIL, 1 fault each (``spare_g11_nor0 is listed as used and every pin of it is still on
+       spare_g11_tie``)
+   * -
+     - 2.1 top, no list
+     - PASS, report and both lists the same as release 2.1's
+   * - chain tracer and scan shift
+     - A with its list
+     - PASS, 37 chains, ``spare_g11_flop0`` on chain 36, 337 spare flops, 3 used cells
+   * -
+     - A without a list
+     - FAIL, 3 false spares (``spare_g11_flop0 is off its tie net spare_g11_tie ... and is not
+       listed as used``)
+   * -
+     - 2.1 top, no list
+     - PASS, 37 chains, 338 spare flops
+   * - Vt mix
+     - A with its list
+     - PASS, top 57,488 cells with 3 used spares, 582 spares apart
+   * -
+     - A without a list
+     - FAIL, the same 3 cells
+   * -
+     - 2.1 top, no list
+     - PASS, 57,486 cells, 585 spares, report as before
+   * - flat timing's unclocked count
+     - A with its list, ``func`` and ``shift`` at SS and FF
+     - PASS, 3 used and 2,194 tied spare cells, 337 clock pins left out, no unclocked register
+       (``func`` SS setup +24 ps)
+   * -
+     - A without a list
+     - FAIL, ``spare_faults 3 cells``
+   * -
+     - 2.1 top, no list
+     - PASS, 338 clock pins left out, summary as before line for line
+   * - views' constraint check
+     - A with its list, ``func`` at the slow corner
+     - PASS, 89 clock pins left out under both constraints, 3 used cells under both
+   * -
+     - A without a list
+     - FAIL, 3 spare faults
+   * -
+     - 2.1 top, no list
+     - PASS, 90 clock pins left out, times file and report as before
+   * - CI equivalence proof
+     - B with its list
+     - PASS in 16 s, 583 spares removed, 2 used cells kept
+   * -
+     - C with its list
+     - PASS, group 11's tie cell and tie net kept for ``spare_g11_nor0/B``
+   * -
+     - B without a list
+     - refused, 2 cells off their tie net
+   * -
+     - A with its list
+     - no answer (exit 2) after 8 minutes, ``spare_g11_flop0`` without a partner
+   * -
+     - 2.1 top and 2.1 placed slice, no list
+     - PASS, 585 and 403 spares removed as before
+
+The spare report, flat timing, the Vt mix and the scan check also ran through their make
+targets with ``SPARES_USED_txc_top`` set and unset. The views' constraint check and the
+equivalence proof ran as scripts with the variables that make gives them, on the scratch
+netlists. The scratch runs of the views' check timed ``func`` at the slow corner only, and flat
+timing took the top's parasitics from the flow, since this build has no sign-off run of the top.
+
+The equivalence checker pairs free registers by name, and a used spare flop keeps its spare
+name. On copy A it found no partner for ``spare_g11_flop0`` and the reference's shadow register,
+and the same copy with the flop renamed after that register was proved in 12 s. A renamed flop
+with a reset (``ready_q``) also found none. The proof of the ECO'd top will therefore not pass
+until the flop that stands for the freeze register can be paired with it, for example by the
+ECO giving that register's name for the proof. The script prints the used spare flops that keep
+their names. The four-state check, the stitcher and the stage's constraint check read no list.
+The four-state check's note counts spare flops by name and would count the used freeze flop
+among them, and the other two run only on the base flow.
+
 Mutant survivors
 ----------------
 
