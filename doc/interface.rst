@@ -469,7 +469,8 @@ Ring registers
      - RW
      - 0x0000_0140
      - [6:0] miss_limit, the misses allowed to be outstanding, 0 or more than 64 act as 64.
-       [8] count_enable.
+       [8] count_enable. [9] freeze, which holds the counter and peak shadows (section Counter
+       freeze). Present from release 2.2. Up to release 2.1 bit 9 reads 0 and ignores writes.
    * - 0x08
      - CMD
      - RW
@@ -587,6 +588,55 @@ While the core is out of reset, two bounds hold:
 Which quads see a new CTRL value, and which events are counted around a change of count_enable,
 is free within these bounds. During a core reset the shadows keep their last values and the
 transfers wait.
+
+Counter freeze
+--------------
+
+A read returns one shadow, and a snapshot can replace the shadows between two reads, so REQUESTS,
+HITS and MISSES read in turn can come from different core cycles. CTRL.freeze holds the shadows of
+the counters at 0x10 to 0x2C and of MISS_PEAK while the driver reads them, and the core keeps
+counting meanwhile.
+
+- A write that sets freeze takes effect at the ring edge that takes the write. The shadows then
+  keep the values that they hold after that edge, which are those of the last snapshot that landed
+  at or before it. A snapshot that lands at that very edge is held. While the core is out of
+  reset, the held values are therefore all from one core cycle, at most 10 ring cycles before
+  that edge.
+- While freeze is 1, snapshots go on landing. STATUS.core_ready and STATUS.invalidate_done keep
+  following the core, so an invalidate started or finished under freeze completes as it would
+  without it. The counters in the core keep counting under count_enable.
+- A write that clears freeze lets the shadows follow the core again. A read taken at the 11th ring
+  edge after that write or later is held to the bound of section Configuration and snapshot
+  handshakes. A read taken at the 1st to 10th edge may return the held value or a newer one.
+- Freeze never reaches the core. A write to CTRL starts a configuration transfer as before, also
+  when it changes freeze alone, and STATUS.config_current keeps its meaning for the fields that
+  the core holds.
+- A ring reset clears freeze with the shadows. A core reset leaves freeze and the held shadows as
+  they are, and once freeze is cleared the shadows take the core's counts since that reset.
+
+The held values follow the exceptions of a read:
+
+- After a ring reset the shadows read 0 until the first snapshot lands. That snapshot lands two
+  ring edges after the first edge that can take a packet at the earliest, so a freeze written in
+  the first cycle that can take a packet holds zeros.
+- During a core reset the snapshots wait and the shadows keep their last values. A freeze set
+  then holds the values from before the reset, and a freeze cleared then leaves the shadows at
+  those values until the snapshots resume. A snapshot of the core after its reset needs both
+  crossings, so a freeze written at the first ring edge that sees ``core_rst_n`` high also holds
+  the values from before the reset.
+
+The driver uses the bit as follows:
+
+#. Once after reset, it writes CTRL with bit 9 set and miss_limit and count_enable unchanged,
+   reads CTRL back and writes it again with bit 9 clear. Bit 9 reads back 1 from release 2.2 on.
+#. It sets freeze once STATUS.core_ready reads 1, which needs a snapshot since the last ring reset
+   with the core out of reset, so the held values are not the zeros of a ring reset.
+#. It reads the counters and MISS_PEAK it needs, and then clears freeze with the other fields
+   unchanged.
+
+The cycle-level reference model counts in the core and has no ring registers or shadows, so
+freeze does not enter it. The protocol models (*Protocol models*) stay as they are, because
+freeze gates only the ring node's shadow loads and neither handshake.
 
 Invalidate
 ----------
@@ -732,6 +782,8 @@ Ordering outcomes
    * - Ring reads against counters
      - The read returns the shadow. Its order against increments is free within the snapshot
        bound.
+   * - A CTRL write that sets freeze at the edge where a snapshot lands
+     - The shadows hold that snapshot.
    * - Write then read of one register, or two packets to this node back to back
      - Executed in ring order. The read returns the written value.
    * - ``tex_ready`` held low
