@@ -345,6 +345,171 @@ offsets and the two periods, not from its log. The constant stays as locked, and
 weakness of the bench: at 869 ps the ring-side resets are spaced unevenly and cycle 2 is hit
 twice.
 
+Release 2.2: counter freeze
+---------------------------
+
+Release 2.2 adds CTRL[9] freeze (*Copal-TXC interface*, section Counter freeze). It is an ECO,
+so ``tb/`` stays release 2.1's and the freeze cases are a patch to the bench in the ECO's
+folder, which make applies to a copy together with the RTL patch. The cases join existing runs,
+so no run is added.
+
+A held value, and a read after the clear, is judged against the counts that the ports have
+shown, which the bench samples in every core cycle:
+
+- Every counter is at most what the ports had shown by the edge: REQUESTS, and HITS plus
+  MISSES, the enabled requests taken, FILL_BEATS the beats and DROPPED_BEATS the stray beats
+  that the L2 model saw taken, BANK_CONFLICTS the extra bank cycles that the scoreboard counts,
+  TEX_TRANSFERS the transfers.
+- MISSES is at least the L2 requests and TEX_TRANSFERS at least the transfers seen 11 ring cycles
+  before the edge, the bound's 10 and one for the counting, while count_enable has been 1 since
+  the last core reset.
+- MISS_PEAK keeps the bounds of section Release 1.1.
+- A held set comes from one core cycle, so HITS plus MISSES is at most REQUESTS and FILL_BEATS at
+  most twice MISSES.
+
+The ports give no lower bound for a count whose event can wait in the block for any time, so
+under traffic REQUESTS, HITS, FILL_BEATS, DROPPED_BEATS and BANK_CONFLICTS are held from above
+only, and TAG_STALLS, which the bench does not count, only to never falling. Exact values come
+from cases with the block quiet, where the bench's counts are the core's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 32 10
+
+   * - Run
+     - Drives
+     - Checks
+     - Cycles (869 ps)
+   * - ``+test=random`` (both seeds)
+     - every tenth random ring operation is a freeze under traffic: the write, all nine shadows,
+       CTRL, 10 to 30 ring cycles, all nine again, the clear and 27 reads behind it (10 and 14
+       freezes at 869 ps, 9 and 15 at 943 ps)
+     - both reads of a shadow equal, the bounds at the freeze edge, the held set, CTRL bit 9,
+       reads after the clear never below the held value and within the bounds of any read from
+       the 11th edge on. Every freeze moved on after its clear
+     - 32,018 and 43,444
+   * - ``+test=registers``
+     - CTRL written with freeze alone (set and cleared), with 0xFFFF_FFFF, 0xFFFF_FDFF and
+       0x215. Then, from the block quiet, freeze through counting off, 16 misses at miss_limit 8,
+       44 at once at 64 with a fifth line stalled in one set, a bank conflict and a stray beat,
+       and the clear with 27 reads on consecutive ring edges
+     - STATUS.config_current 0 at the edge after a write of freeze alone and 1 within 10 edges,
+       CTRL 0x340, 0x37F, 0x17F and 0x215, exactly 8 misses outstanding at the limit and 44
+       after it, all nine shadows held exactly, and after the clear the held or the new value
+       up to the 10th edge and the exact new value from the 11th (REQUESTS 24 to 71, MISS_PEAK
+       32 to 44, TAG_STALLS moved)
+     - 15,470
+   * - ``+test=invalidate``
+     - freeze, traffic with misses in flight and an invalidate, then a second invalidate started
+       under freeze with fills held, and freeze cleared while it waits
+     - STATUS on consecutive edges until done with its windows, CMD 0 and STATUS 7 after each,
+       every line missing after the first, the shadows held exactly through both, the counters
+       exact after the clear
+     - 14,653
+   * - ``+test=reset +verilator+rand+reset+2``
+     - with no traffic: a core reset under freeze, a freeze written at the first ring edge that
+       sees ``core_rst_n`` high after a core reset alone (3.6 ns after the pin at 869 ps, 8.9 ns
+       at 943 ps), a ring reset under freeze with a CTRL read waiting at the closed port and no
+       write after it, and a freeze written in the first open cycle after a ring reset alone
+       and after both, each followed by traffic under freeze and the clear
+     - The values from before a core reset are held through it and after it, with CTRL bit 9
+       still 1 and core_ready 1. After a ring reset CTRL reads 0x140 at the first open edge and
+       the shadows 0 or the core's kept counts, those counts from 14 ring cycles on. A freeze in
+       the first open cycle holds 0 in all 27 reads behind it and after the traffic, with
+       core_ready 1. Every clear gives the exact counts from the 11th edge on
+     - 42,996
+   * - ``+test=reset_transfer +ring_offsets=11``
+     - the CTRL write of every trial (147 at 869 ps, 137 at 943 ps) also sets freeze
+     - CTRL read exactly after each reset, bit 9 kept by a core reset alone and cleared by a
+       ring reset
+     - 115,217
+   * - ``+test=reset_misses +verilator+rand+reset+2``
+     - freeze at a landing: hits every 15 core cycles, TEX_TRANSFERS read on every ring edge,
+       the period measured, then 32 trials that aim the write at a pinned landing plus the
+       shortest period (24) or one edge less (8)
+     - the snapshot that landed at the write's edge held in each of the 24 trials, the value
+       before it in the 8, the held value on every edge for 10 edges, the bounds after the clear
+     - 107,023
+
+The CTRL reads of the random ring operations and of every reset in ``+test=reset`` include
+bit 9. The freeze at a landing measures a period of 6 ring cycles at both grades, and each write
+aimed 6 edges after a pinned landing L met the next snapshot. Nothing can land between L and the write's edge, so a held value other
+than L's is the snapshot that landed at that edge. The 12 runs take 459,539 cycles at 869 ps,
+8.6% more than release 2.1's bench, and 7.2 s on the RTL in sign-off's bench check (8.3 s at
+943 ps).
+
+We saw each check fail once on a hand-made copy of the patched ring node in the build folder,
+run through the 12 runs in Verilator. Every copy fails at least one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Copy of the ring node
+     - Runs that fail
+     - First error
+   * - freeze gates nothing
+     - both random runs, ``+test=reset``, ``+test=reset_misses``, ``+test=invalidate``,
+       ``+test=registers``
+     - FILL_BEATS held above the beats taken by the freeze edge
+   * - freeze takes effect one edge early, so a snapshot that lands with the write is lost
+     - ``+test=reset_misses``
+     - no trial held the snapshot that landed at the write's edge
+   * - freeze takes effect one edge late
+     - ``+test=reset_misses``
+     - TEX_TRANSFERS changes at the second edge of the freeze
+   * - the clear skips the next landing
+     - both random runs, ``+test=reset``, ``+test=reset_misses``
+     - a read 11 or 12 edges after the clear still at the held value
+   * - freeze not cleared by a ring reset
+     - ``+test=reset``, ``+test=reset_transfer``
+     - CTRL reads 0x340 at the first open edge after a ring reset
+   * - the ready and done shadows gated with the counters
+     - ``+test=reset``, ``+test=invalidate``
+     - core_ready 0 under freeze after a ring reset, and the invalidate under freeze never done
+   * - the ready shadow alone gated
+     - ``+test=reset``
+     - core_ready 0 under freeze after a ring reset
+   * - MISS_PEAK not held
+     - both random runs, ``+test=reset``, ``+test=invalidate``, ``+test=registers``
+     - MISS_PEAK read twice under freeze differs
+   * - the counters not held, MISS_PEAK held
+     - as freeze gates nothing
+     - as freeze gates nothing
+   * - TAG_STALLS alone not held
+     - both random runs, ``+test=reset``, ``+test=invalidate``, ``+test=registers``
+     - TAG_STALLS read twice under freeze differs
+   * - bit 9 reads 0
+     - both random runs, ``+test=reset``, ``+test=reset_transfer``, ``+test=registers``
+     - CTRL reads without bit 9 under freeze
+   * - freeze set only with count_enable
+     - ``+test=registers``
+     - CTRL reads 0x015 after a write of 0x215
+   * - no transfer for a write that changes freeze alone
+     - ``+test=registers``, ``+test=invalidate``
+     - STATUS.config_current reads 1 at the edge after the write
+
+Sign-off's mutants check on the ECO's configurations gives 29 of 30 and 20 of 20 at both
+grades, and the survivor is mutant 10 of section Mutant survivors, equivalent at the ports. None
+of the 50 mutants falls in the freeze logic, and neither do those of three review draws
+(``--seed`` 1 to 3), so the copies above are what shows that the freeze checks bite. Coverage
+stays at 100% of lines (887) and branches (349).
+
+What the cases leave out:
+
+- A held value under traffic is bounded from below only for MISSES, TEX_TRANSFERS and MISS_PEAK,
+  and a lower bound looks one ring cycle further back than the interface's 10. Exact holds come
+  from the quiet cases only.
+- The freeze at a landing relies on the shortest period seen in the same run. The interface gives
+  no minimum period, so if a snapshot could land one edge sooner, a trial counted as a landing
+  at the write's edge could have had it one edge earlier.
+- The freeze at the first ring edge after a core reset is taken at one phase of the pin against
+  the ring clock at each grade.
+- No freeze meets traffic with count_enable at 0 or a core reset with traffic.
+- The period measure of ``+test=reset_misses`` that release 2.1's bench prints reads 3 to 6
+  ring cycles at 869 ps. The 3 is the first change against the bench's own count, not a period,
+  and the freeze cases take their period from their own reads on every edge.
+
 Reset tests
 -----------
 
