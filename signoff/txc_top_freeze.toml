@@ -8,6 +8,30 @@ synth = "build/eco/counter_freeze/synth/synth.v"
 def = "build/eco/counter_freeze/flow/txc_top/finish.def"
 gds = "build/eco/counter_freeze/flow/txc_top/finish.gds"
 
+# FROZEN
+# BEGIN FROZEN TABLE
+# Written by eco/counter_freeze/frozen.py from the ECO stage's report.
+# END FROZEN TABLE
+
+# METAL-ONLY GOALS
+# The change wires spare cells of release 2.1 and nothing else, so the base
+# layers keep every cell, master and place.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txc_top.func.sdc"]
