@@ -111,3 +111,95 @@ eco-frozen-table: $(ECO_TOP)/finish.odb
 eco-frozen-check: $(ECO_TOP)/finish.odb
 	$(ECO_FROZEN) --check
 
+# SIGN-OFF OF THE ECO
+# Each grade's configuration, the built grade with the release bars.
+eco_signoff_dir = build/signoff/$(call eco_config,$(1))
+ECO_SIGNOFF := $(call eco_signoff_dir,$(GRADE))
+
+.PHONY: eco-signoff eco-signoff-1150
+eco-signoff: eco-frozen-check $(ECO_TOP)/finish.gds $(ECO_SYNTH)/synth.v
+	signoff run -j 8 signoff/$(call eco_config,1060).toml $(if $(filter 1060,$(GRADE)),$(SIGNOFF_RELEASE)) --out $(call eco_signoff_dir,1060)
+eco-signoff-1150: eco-frozen-check $(ECO_TOP)/finish.gds $(ECO_SYNTH)/synth.v
+	signoff run -j 8 signoff/$(call eco_config,1150).toml $(if $(filter 1150,$(GRADE)),$(SIGNOFF_RELEASE)) --out $(call eco_signoff_dir,1150)
+
+# OWN SCRIPTS ON THE ECO'D TOP
+# At the built grade, with the slice of release 2.1 and its sign-off run.
+# Every script gets the list of the spares that the stage wired. The list
+# names cells of the top, so the slice's own runs never get it.
+ECO_CHECKS := build/checks/counter_freeze
+ECO_USED := SPARES_USED=$(ECO_SPARES_USED)
+ECO_CHECK_VARIABLES := CHECKS_DIR=$(ECO_CHECKS) CHECK_SLICE_NETLIST=$(FLOW_BUILD)/txc_slice/finish.v \
+  CHECK_TOP_NETLIST=$(ECO_TOP)/finish.v CHECK_TOP_RTL_LIST=$(ECO_BUILD)/txc_top_rtl.f $(ECO_USED)
+
+$(ECO_BUILD)/txc_top_rtl.f: tests/reset/txc_top_rtl.f $(ECO_SRC)/applied
+	sed 's|^rtl/\(common\|slice\|top\)/|$(ECO_SRC)/rtl/\1/|' $< > $@
+
+.PHONY: eco-rules eco-spares eco-flat-timing eco-vt-mix eco-ir-sum eco-scan eco-four-state eco-floorplan
+eco-rules: $(ECO_TOP)/finish.odb $(RULES_FILE) $(wildcard $(FLOW_ROOT)/rules/*.tcl) $(FLOW_ROOT)/lib/clock_nets.tcl
+	$(need_pnr)
+	$(ECO_USED) RULES_MODE=report RULES_DB=$(ECO_TOP)/finish.odb RULES_BLOCK=txc_top RULES_REPORT=$(ECO_TOP)/rules.rpt \
+	  $(PNR) $(FLOW_ROOT)/rules/rules.tcl > $(ECO_TOP)/rules.log 2>&1 \
+	  || { grep '^RULES' $(ECO_TOP)/rules.log | tail -20; exit 1; }
+	@grep '^RULES' $(ECO_TOP)/rules.log | tail -1
+
+# The spares stand where the place stage of release 2.1 fixed them.
+eco-spares: $(ECO_TOP)/finish.odb $(FLOW_SPARE_REPORT) $(FLOW_ROOT)/lib/spares.tcl $(FLOW_ROOT)/txc_top/setup.tcl
+	$(need_pnr)
+	FLOW_BUILD=$(ECO_TOP) SDC=$(SDC_txc_top) SHIFT_SDC=$(SHIFT_SDC_txc_top) SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
+	  SPARES_BLOCK=txc_top $(ECO_USED) $(PNR) $(FLOW_ROOT)/lib/spare_report.tcl > $(ECO_TOP)/spares.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/spares.log; exit 1; }
+	@grep '^SPARES' $(ECO_TOP)/spares.log | tail -2
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_OUT=$(ECO_SIGNOFF) FLAT_DIR=$(ECO_CHECKS)/flat_timing $(ECO_USED)
+
+eco-vt-mix:
+	$(MAKE) --no-print-directory check-vt-mix SIGNOFF_TOP_OUT=$(ECO_SIGNOFF) VT_DIR=$(ECO_CHECKS)/vt_mix $(ECO_USED)
+
+eco-ir-sum:
+	$(MAKE) --no-print-directory check-ir-sum SIGNOFF_TOP_OUT=$(ECO_SIGNOFF) IR_DIR=$(ECO_CHECKS)/ir_sum $(ECO_USED)
+
+eco-scan: $(ECO_TOP)/finish.odb
+	$(MAKE) --no-print-directory check-scan-top $(ECO_CHECK_VARIABLES)
+
+eco-four-state: $(ECO_TOP)/finish.odb $(ECO_BUILD)/txc_top_rtl.f
+	$(MAKE) --no-print-directory check-four-state-top $(ECO_CHECK_VARIABLES)
+
+# The top's floorplan checks on the finished database, whose outline, slice
+# places, pins, tracks and grid the ECO keeps, and the bump feeds on its M9.
+eco-floorplan: $(ECO_TOP)/finish.odb $(wildcard $(FLOW_ROOT)/check/*.tcl) $(FLOW_ROOT)/txc_top/west_pins.txt doc/pins/txc_top.pins \
+  $(FLOW_ROOT)/power/bump_map.py signoff/txc_top.common.toml
+	$(need_pnr)
+	$(ECO_USED) CHECK_BLOCK=txc_top CHECK_STAGE=floorplan CHECK_DB=$(ECO_TOP)/finish.odb CHECK_REPORT=$(ECO_TOP)/check_floorplan.rpt \
+	  FLOW_BUILD=$(ECO_TOP) SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
+	  $(PNR) $(FLOW_ROOT)/check/check.tcl > $(ECO_TOP)/check_floorplan.log 2>&1 \
+	  || { grep '^CHECK' $(ECO_TOP)/check_floorplan.log; tail -3 $(ECO_TOP)/check_floorplan.log; exit 1; }
+	@grep '^CHECK' $(ECO_TOP)/check_floorplan.log
+	python3 $(FLOW_ROOT)/power/bump_map.py --check --def $(ECO_TOP)/finish.def --toml signoff/txc_top.common.toml
+
+# HAND-OFF VIEWS OF RELEASE 2.2
+# Built from the ECO's folder as from the flow's: the slice's are those of
+# release 2.1, the top's come from the ECO with its spare lists, and the
+# stage's list of used spares goes beside them.
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_VIEW_VARIABLES := FLOW_BUILD=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS)
+
+.PHONY: eco-views eco-model-compare
+eco-views: $(ECO_TOP)/finish.odb $(ECO_TOP)/finish.gds $(RULES_FILE) $(ECO_VIEWS)/txc_top/txc_top.spares_used.tsv
+	$(eco_links)
+	$(MAKE) --no-print-directory views-txc_slice $(ECO_VIEW_VARIABLES)
+	$(MAKE) --no-print-directory views-txc_top $(ECO_VIEW_VARIABLES) $(ECO_USED)
+
+$(ECO_VIEWS)/txc_top/txc_top.spares_used.tsv: $(ECO_SPARES_USED) $(ECO_TOP)/finish.odb
+	$(call view_copy,$<,$(ECO_TOP)/finish.odb,$(ECO_TOP)/finish.inputs)
+
+# make views builds the views of both releases.
+ifeq ($(VIEWS_DIR),build/views)
+views: eco-views
+endif
+
+eco-model-compare:
+	$(MAKE) --no-print-directory check-model-compare MODEL_LEVELS=txc_slice MODEL_VIEWS_DIR=$(ECO_VIEWS) MODEL_FLOW_DIR=$(ECO_FLOW) \
+	  MODEL_DIR=$(ECO_CHECKS)/model_compare_slice
+	$(MAKE) --no-print-directory check-model-compare MODEL_LEVELS=txc_top MODEL_VIEWS_DIR=$(ECO_VIEWS) MODEL_FLOW_DIR=$(ECO_FLOW) \
+	  MODEL_DIR=$(ECO_CHECKS)/model_compare_top $(ECO_USED)
