@@ -60,6 +60,7 @@ help:
 	@echo "synth-slice synth-top   synthesis of each level into $(SYNTH_DIR)"
 	@echo "test                    the checks that CI runs, into $(CI_DIR)"
 	@echo "signoff                 every level from a clean build to sign-off"
+	@echo "eco-flow eco-signoff    the counter freeze ECO on the finished top, and its sign-off"
 	@echo "model                   the protocol models (outside CI)"
 
 # SYNTHESIS
@@ -147,30 +148,39 @@ ci-floorplan: ci-place-slice synth-top
 	touch $(CI_DIR)/steps/floorplan
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command at each level
-# and grade, the slice first, then the project's own scripts and the
-# hand-off views. A step that fails is listed, and the later steps still run
-# where they can. The grade that the flow builds is judged with the release
-# bars, and its top last, after the other grade's runs on the same GDS, so
-# that it shows that it takes its own grade's slice run.
+# Both levels of release 2.1 from their sources to GDS, the sign-off command
+# on the slice at each grade and the project's own scripts on it, then the
+# counter freeze ECO on the finished top, its sign-off at each grade, and
+# the own scripts and hand-off views of the ECO'd top with the slice. A step
+# that fails is listed, and the later steps still run where they can. The
+# grade that the flow builds is judged with the release bars, and each top
+# last, after the other grade's run on the same GDS, so that it shows that it
+# takes its own grade's slice run. SIGNOFF_BASE_TOP=no leaves out the runs
+# on release 2.1's top, and the summary names them.
 SIGNOFF_RELEASE ?= --release
+SIGNOFF_BASE_TOP ?= yes
 SIGNOFF_DIR := build/signoff
-SIGNOFF_STEPS := flow-slice signoff-slice-1150 signoff-slice flow-top signoff-top signoff-top-1150 \
-  rules-slice rules-top spares-slice spares-top flat-timing vt-mix ir-sum scan-slice scan-top four-state-slice four-state-top \
-  floorplan views model-compare
-SIGNOFF_CHECKS := CHECK_SLICE_NETLIST=build/flow/txc_slice/finish.v CHECK_TOP_NETLIST=build/flow/txc_top/finish.v
+SIGNOFF_BASE_TOP_STEPS := signoff-top signoff-top-1150
+SIGNOFF_STEPS := flow-slice signoff-slice-1150 signoff-slice flow-top $(if $(filter yes,$(SIGNOFF_BASE_TOP)),$(SIGNOFF_BASE_TOP_STEPS)) \
+  rules-slice spares-slice scan-slice four-state-slice floorplan \
+  eco-flow eco-signoff eco-signoff-1150 eco-rules eco-spares eco-flat-timing eco-vt-mix eco-ir-sum eco-scan eco-four-state \
+  eco-floorplan eco-views eco-model-compare
+SIGNOFF_CHECKS := CHECK_SLICE_NETLIST=build/flow/txc_slice/finish.v
 
 signoff: synth-slice synth-top
 	@mkdir -p $(SIGNOFF_DIR)/steps && rm -f $(SIGNOFF_DIR)/steps/*
 	@for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory signoff-$$step; then touch $(SIGNOFF_DIR)/steps/$$step; fi; \
 	done
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	@failed=0; { for step in $(SIGNOFF_STEPS); do \
 	  if [[ -f $(SIGNOFF_DIR)/steps/$$step ]]; then echo "PASS $$step"; else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
-	done | tee $(SIGNOFF_DIR)/summary.txt; \
+	done; \
+	$(if $(filter yes,$(SIGNOFF_BASE_TOP)),,for step in $(SIGNOFF_BASE_TOP_STEPS); do \
+	  echo "NOT RUN $$step (SIGNOFF_BASE_TOP=$(SIGNOFF_BASE_TOP)): release 2.1's top is not signed off in this run"; \
+	done;) } | tee $(SIGNOFF_DIR)/summary.txt; \
 	! grep -q '^FAIL' $(SIGNOFF_DIR)/summary.txt
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS) $(SIGNOFF_BASE_TOP_STEPS))
 signoff-flow-slice:
 	$(MAKE) --no-print-directory flow-txc_slice-finish flow-txc_slice-abstract
 signoff-signoff-slice-1150:
@@ -185,29 +195,15 @@ signoff-signoff-top:
 	signoff run -j 4 signoff/txc_top.toml --out $(SIGNOFF_DIR)/txc_top
 signoff-rules-slice:
 	$(MAKE) --no-print-directory flow-rules-report-txc_slice
-signoff-rules-top:
-	$(MAKE) --no-print-directory flow-rules-report-txc_top
 signoff-spares-slice:
 	$(MAKE) --no-print-directory flow-spares-txc_slice
-signoff-spares-top:
-	$(MAKE) --no-print-directory flow-spares-txc_top
-signoff-flat-timing:
-	$(MAKE) --no-print-directory check-flat-timing
-signoff-vt-mix:
-	$(MAKE) --no-print-directory check-vt-mix
-signoff-ir-sum:
-	$(MAKE) --no-print-directory check-ir-sum
 signoff-scan-slice:
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) check-scan-slice
-signoff-scan-top:
-	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) check-scan-top
 signoff-four-state-slice:
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) check-four-state-slice
-signoff-four-state-top:
-	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) check-four-state-top
 signoff-floorplan:
 	$(MAKE) --no-print-directory flow-check
-signoff-views:
-	$(MAKE) --no-print-directory $(addprefix views-,$(VIEW_LEVELS))
-signoff-model-compare:
-	$(MAKE) --no-print-directory check-model-compare
+
+# Release 2.2: the counter freeze ECO on the finished top of release 2.1.
+$(addprefix signoff-,$(filter eco-%,$(SIGNOFF_STEPS))): signoff-eco-%:
+	$(MAKE) --no-print-directory eco-$*
