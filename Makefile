@@ -85,7 +85,8 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Each step leaves a mark when it passes. A step whose inputs failed is not run, and counts as failed.
-CI_STEPS := tools design-slice design-top design-slice-1150 design-top-1150 place-slice equivalence-slice early-slice early-top floorplan
+CI_STEPS := tools design-slice design-top design-slice-1150 design-top-1150 design-eco design-eco-1150 place-slice equivalence-slice \
+  early-slice early-top early-eco floorplan
 CI_FLOW := $(CI_DIR)/flow
 SLICE_PLACED_DEF := $(CI_FLOW)/txc_slice/place.def
 SLICE_PLACED_NETLIST := $(CI_FLOW)/txc_slice/place.v
@@ -114,9 +115,10 @@ ci-tools:
 	touch $(CI_DIR)/steps/tools
 
 # The bench, its mutants and coverage run at both grades' periods, since the
-# bench takes its period from each configuration's design description.
+# bench takes its period from each configuration's design description. The
+# ECO's bench runs on the patched copy of the sources.
 define ci_design
-ci-design-$(1)$(3):
+ci-design-$(1)$(3): $(4)
 	signoff run -j 4 signoff/$(2).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/design_$(2)
 	touch $(CI_DIR)/steps/design-$(1)$(3)
 endef
@@ -125,6 +127,8 @@ $(eval $(call ci_design,slice,txc_slice,))
 $(eval $(call ci_design,top,txc_top,))
 $(eval $(call ci_design,slice,txc_slice_1150,-1150))
 $(eval $(call ci_design,top,txc_top_1150,-1150))
+$(eval $(call ci_design,eco,txc_top_freeze,,eco-sources))
+$(eval $(call ci_design,eco,txc_top_1150_freeze,-1150,eco-sources))
 
 ci-place-slice: synth-slice
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW) flow-txc_slice-place
@@ -142,6 +146,10 @@ ci-early-slice: ci-place-slice
 ci-early-top: synth-top
 	signoff run -j 4 signoff/$(call grade_config,txc_top,$(GRADE)).toml --early $(SYNTH_DIR)/txc_top/synth.v --out $(CI_DIR)/early_top
 	touch $(CI_DIR)/steps/early-top
+
+ci-early-eco: eco-synth
+	signoff run -j 4 signoff/$(call eco_config,$(GRADE)).toml --early $(ECO_SYNTH)/synth.v --out $(CI_DIR)/early_eco
+	touch $(CI_DIR)/steps/early-eco
 
 ci-floorplan: ci-place-slice synth-top
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW) flow-ci
