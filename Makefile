@@ -178,7 +178,7 @@ SIGNOFF_DIR := build/signoff
 SIGNOFF_BASE_TOP_STEPS := signoff-top signoff-top-1150
 SIGNOFF_STEPS := flow-slice signoff-slice-1150 signoff-slice flow-top $(if $(filter yes,$(SIGNOFF_BASE_TOP)),$(SIGNOFF_BASE_TOP_STEPS)) \
   rules-slice spares-slice scan-slice four-state-slice floorplan \
-  eco-flow eco-signoff eco-signoff-1150 eco-rules eco-spares eco-flat-timing eco-vt-mix eco-ir-sum eco-scan eco-four-state \
+  eco-flow eco-net-timing eco-signoff eco-signoff-1150 eco-rules eco-spares eco-flat-timing eco-vt-mix eco-ir-sum eco-scan eco-four-state \
   eco-floorplan eco-views eco-model-compare
 SIGNOFF_CHECKS := CHECK_SLICE_NETLIST=build/flow/txc_slice/finish.v
 
@@ -205,9 +205,9 @@ signoff-signoff-slice:
 signoff-flow-top:
 	$(MAKE) --no-print-directory flow-txc_top-finish
 signoff-signoff-top-1150:
-	signoff run -j 4 signoff/txc_top_1150.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_DIR)/txc_top_1150
+	signoff run -j 8 signoff/txc_top_1150.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_DIR)/txc_top_1150
 signoff-signoff-top:
-	signoff run -j 4 signoff/txc_top.toml --out $(SIGNOFF_DIR)/txc_top
+	signoff run -j 8 signoff/txc_top.toml --out $(SIGNOFF_DIR)/txc_top
 signoff-rules-slice:
 	$(MAKE) --no-print-directory flow-rules-report-txc_slice
 signoff-spares-slice:

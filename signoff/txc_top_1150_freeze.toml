@@ -11,6 +11,19 @@ gds = "build/eco/counter_freeze/flow/txc_top/finish.gds"
 # FROZEN
 # BEGIN FROZEN TABLE
 # Written by eco/counter_freeze/frozen.py from the ECO stage's report.
+[frozen]
+start = "build/flow/txc_top/finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+reason = "added sinks: the spare flops that the counter freeze uses (spare_g26_flop0), each clocked from the nearest ring_clk leaf in place of its group's tie net"
+except = [
+  "spare_g26_flop0",
+]
+
+# The nets that the stage routed: 16 changed, 9 new, 1 released, 26 in all, each counted once.
+[[goal]]
+figure = "nets_rerouted"
+max = 26
 # END FROZEN TABLE
 
 # METAL-ONLY GOALS

@@ -127,9 +127,12 @@ eco-signoff-1150: eco-frozen-check $(ECO_TOP)/finish.gds $(ECO_SYNTH)/synth.v
 # Every script gets the list of the spares that the stage wired. The list
 # names cells of the top, so the slice's own runs never get it.
 ECO_CHECKS := build/checks/counter_freeze
+# The scripts read SPARES_USED, which the own-script targets set from
+# SPARES_USED_txc_top.
 ECO_USED := SPARES_USED=$(ECO_SPARES_USED)
+ECO_USED_MAKE := SPARES_USED_txc_top=$(ECO_SPARES_USED)
 ECO_CHECK_VARIABLES := CHECKS_DIR=$(ECO_CHECKS) CHECK_SLICE_NETLIST=$(FLOW_BUILD)/txc_slice/finish.v \
-  CHECK_TOP_NETLIST=$(ECO_TOP)/finish.v CHECK_TOP_RTL_LIST=$(ECO_BUILD)/txc_top_rtl.f $(ECO_USED)
+  CHECK_TOP_NETLIST=$(ECO_TOP)/finish.v CHECK_TOP_RTL_LIST=$(ECO_BUILD)/txc_top_rtl.f $(ECO_USED_MAKE)
 
 $(ECO_BUILD)/txc_top_rtl.f: tests/reset/txc_top_rtl.f $(ECO_SRC)/applied
 	sed 's|^rtl/\(common\|slice\|top\)/|$(ECO_SRC)/rtl/\1/|' $< > $@
@@ -151,13 +154,13 @@ eco-spares: $(ECO_TOP)/finish.odb $(FLOW_SPARE_REPORT) $(FLOW_ROOT)/lib/spares.t
 	@grep '^SPARES' $(ECO_TOP)/spares.log | tail -2
 
 eco-flat-timing:
-	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_OUT=$(ECO_SIGNOFF) FLAT_DIR=$(ECO_CHECKS)/flat_timing $(ECO_USED)
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_OUT=$(ECO_SIGNOFF) FLAT_DIR=$(ECO_CHECKS)/flat_timing $(ECO_USED_MAKE)
 
 eco-vt-mix:
-	$(MAKE) --no-print-directory check-vt-mix SIGNOFF_TOP_OUT=$(ECO_SIGNOFF) VT_DIR=$(ECO_CHECKS)/vt_mix $(ECO_USED)
+	$(MAKE) --no-print-directory check-vt-mix SIGNOFF_TOP_OUT=$(ECO_SIGNOFF) VT_DIR=$(ECO_CHECKS)/vt_mix $(ECO_USED_MAKE)
 
 eco-ir-sum:
-	$(MAKE) --no-print-directory check-ir-sum SIGNOFF_TOP_OUT=$(ECO_SIGNOFF) IR_DIR=$(ECO_CHECKS)/ir_sum $(ECO_USED)
+	$(MAKE) --no-print-directory check-ir-sum SIGNOFF_TOP_OUT=$(ECO_SIGNOFF) IR_DIR=$(ECO_CHECKS)/ir_sum $(ECO_USED_MAKE)
 
 eco-scan: $(ECO_TOP)/finish.odb
 	$(MAKE) --no-print-directory check-scan-top $(ECO_CHECK_VARIABLES)
@@ -188,7 +191,7 @@ ECO_VIEW_VARIABLES := FLOW_BUILD=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS)
 eco-views: $(ECO_TOP)/finish.odb $(ECO_TOP)/finish.gds $(RULES_FILE) $(ECO_VIEWS)/txc_top/txc_top.spares_used.tsv
 	$(eco_links)
 	$(MAKE) --no-print-directory views-txc_slice $(ECO_VIEW_VARIABLES)
-	$(MAKE) --no-print-directory views-txc_top $(ECO_VIEW_VARIABLES) $(ECO_USED)
+	$(MAKE) --no-print-directory views-txc_top $(ECO_VIEW_VARIABLES) $(ECO_USED_MAKE)
 
 $(ECO_VIEWS)/txc_top/txc_top.spares_used.tsv: $(ECO_SPARES_USED) $(ECO_TOP)/finish.odb
 	$(call view_copy,$<,$(ECO_TOP)/finish.odb,$(ECO_TOP)/finish.inputs)
@@ -202,4 +205,30 @@ eco-model-compare:
 	$(MAKE) --no-print-directory check-model-compare MODEL_LEVELS=txc_slice MODEL_VIEWS_DIR=$(ECO_VIEWS) MODEL_FLOW_DIR=$(ECO_FLOW) \
 	  MODEL_DIR=$(ECO_CHECKS)/model_compare_slice
 	$(MAKE) --no-print-directory check-model-compare MODEL_LEVELS=txc_top MODEL_VIEWS_DIR=$(ECO_VIEWS) MODEL_FLOW_DIR=$(ECO_FLOW) \
-	  MODEL_DIR=$(ECO_CHECKS)/model_compare_top $(ECO_USED)
+	  MODEL_DIR=$(ECO_CHECKS)/model_compare_top $(ECO_USED_MAKE)
+
+# NETS OF THE ECO AT BOTH GRADES
+# Worst setup at SS and hold at FF through each net of the stage's report,
+# for the record.
+ECO_NET_TIMING := $(foreach grade,$(GRADES),$(ECO_TOP)/eco_nets_$(grade).tsv)
+$(ECO_TOP)/eco_nets_%.tsv: $(ECO_TOP)/finish.odb $(ECO_ROOT)/net_timing.tcl
+	$(need_pnr)
+	FLOW_BUILD=$(ECO_TOP)/net_timing_$* SDC=$(call grade_sdc,txc_top,func,$*) SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
+	  ECO_BUILD_DIR=$(ECO_TOP) ECO_NET_TIMING=$@ $(PNR) $(ECO_ROOT)/net_timing.tcl > $(ECO_TOP)/eco_nets_$*.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/eco_nets_$*.log; exit 1; }
+	@grep '^ECO NETS' $(ECO_TOP)/eco_nets_$*.log
+
+.PHONY: eco-net-timing
+eco-net-timing: $(ECO_NET_TIMING)
+
+# PICTURE OF THE CHANGE
+# The ring node's corner, in um, with the routed nets of the change.
+ECO_PICTURE_AREA := 195 95 260 140
+$(ECO_TOP)/freeze.png: $(ECO_TOP)/finish.odb $(ECO_ROOT)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_MACROS="$(MACROS_txc_top)" PICTURE_DEF=$(ECO_TOP)/finish.def \
+	  PICTURE_EXTRA_LEF="$(SLICE_ABSTRACT_DIR)/txc_slice.lef" PICTURE_REPORT=$(ECO_REPORT) PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	  PICTURE_PNG=$@ $(OPENROAD) -gui -no_splash $(ECO_ROOT)/picture.tcl > $(ECO_TOP)/freeze_picture.log 2>&1
+	@test -s $@ || { echo "eco: no picture written, see $(ECO_TOP)/freeze_picture.log" >&2; exit 1; }
+
+.PHONY: eco-freeze-picture
+eco-freeze-picture: $(ECO_TOP)/freeze.png
