@@ -86,10 +86,17 @@ netlists=("${copies[@]}")
 
 # SPARE FLOPS
 # Their CLK is on a tie-low net and QN is open, so they stay unknown and
-# nothing reads them. They are counted and left in the simulation.
+# nothing reads them. They are counted and left in the simulation. A flop
+# that a metal-only change used (the list in SPARES_USED) is a register
+# like any other and is counted apart.
 if [[ ${#netlists[@]} -gt 0 ]]; then
   spares=$(cat "${netlists[@]}" | grep -cE '^[[:space:]]*SDF[A-Za-z0-9_]+[[:space:]]+spare_g[0-9]+_flop[0-9]+[[:space:]]*\(' || true)
-  echo "RESET $level $mode note spare flops in the netlist files $spares, unclocked and unread"
+  used=0
+  if [[ -n "${SPARES_USED:-}" ]]; then
+    [[ -s "$SPARES_USED" ]] || { echo "RESET FAIL list of used spares $SPARES_USED is missing or empty" >&2; exit 1; }
+    used=$(awk -F'\t' 'NR > 1 && $3 ~ /^SDF/ { print $2 }' "$SPARES_USED" | sort -u | wc -l)
+  fi
+  echo "RESET $level $mode note spare flops in the netlist files $((spares - used)), unclocked and unread; used spare flops $used"
 fi
 
 # CELL MODELS
