@@ -26,7 +26,7 @@ check-four-state-slice:
 
 check-four-state-top:
 	$(CHECK_ENV) bash tools/four_state.sh txc_top $(CHECKS_DIR)/four_state_top_rtl rtl $(CHECK_TOP_RTL_LIST) $(RESET_PLUSARGS)
-	$(CHECK_ENV) bash tools/four_state.sh txc_top $(CHECKS_DIR)/four_state_top_netlist netlist $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(RESET_PLUSARGS)
+	$(CHECK_ENV) SPARES_USED=$(SPARES_USED_txc_top) bash tools/four_state.sh txc_top $(CHECKS_DIR)/four_state_top_netlist netlist $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(RESET_PLUSARGS)
 
 # OWN SIGN-OFF SCRIPTS
 -include $(sort $(wildcard checks/*.mk))
