@@ -1300,3 +1300,71 @@ mean insertion that the slice writes with its slow view, reach the top's own reg
 SS. The flat timing script judges the top's own mean against the balance point and the whole
 block's against release 1.1's.
 
+
+Release 2.2: the counter freeze
+-------------------------------
+
+Release 2.2 adds CTRL[9] ``freeze``, which holds the ring-side shadows of REQUESTS to
+TEX_TRANSFERS and of MISS_PEAK while the driver reads them, so that one read pass returns
+values that the core held in one cycle (*Copal-TXC interface*, section Counter freeze). The core keeps
+counting, snapshots keep landing, and STATUS keeps following the core. Only the ring node
+changes.
+
+The change is the first one made in the metal layers alone. It is an ECO on the finished top of
+release 2.1 that rewires nine cells of one spare group and adds, removes, moves and resizes no
+cell, so the base layers (cells, places and fill), the pins, the pin order and the outline stay
+release 2.1's. The slice is not touched. Main's ``rtl/``, ``tb/``, model and flow stay release
+2.1's, so ``make`` rebuilds the 2.1 databases exactly. The RTL, bench and model changes are
+patches in ``eco/counter_freeze``, applied to a copy under ``build/``, and the ECO is a scripted
+stage on the 2.1 finish database (``eco/counter_freeze/eco.tcl``).
+
+In the ring node's netlist every shadow takes its snapshot bit through an AO32 whose A2 is the
+load and whose B2 is the hold (ring reset released and no snapshot landing). Both come from one
+hold net through a tree of buffers and inverters, which also feeds the ready and done shadows.
+The ECO finds that tree, count_enable's next-state gate (for the CTRL write decode) and the
+gate of the taken data bit 9 by their structure, and fails if any of them differs from what it
+expects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Spare
+     - Function
+     - Connection
+   * - ``flop0`` (SDFHx1)
+     - freeze
+     - nearest ``ring_clk`` leaf, the scan enable of the flop there, last in the ring chain
+   * - ``aoi0``, ``nor0``
+     - next state: reset released and (CTRL write ? ``ring_in_data[9]`` : freeze)
+     - count_enable's hold and write terms, the ring reset
+   * - ``inv0``
+     - freeze from the flop's QN
+     -
+   * - ``inv1``, ``oai0``
+     - gated hold = hold or (reset released and freeze)
+     - the hold tree's root moves to the gated hold; the ready and done shadows stay on the
+       hold and its inverse
+   * - ``nand0``, ``nor1``, ``xor0``
+     - read-back: the inverse of taken data bit 9 flipped for a read of offset 0x04 under freeze
+     - the read decode and the offset decode of the ring node
+
+The read-back uses the XOR because the old decode gives 0 in bit 9 of a CTRL read, so flipping
+the inverted bit there gives freeze and leaves every other read as it was. The group's
+``buf0`` stays tied: the freeze flop's data path from ``ring_in_data[9]``, whose minimum input
+delay is 0, meets hold at FF by 66 ps on the placement's estimate, above the flow's 10 ps
+margin, so no delay cell is needed.
+
+Only the nets that the change makes or rewires are routed, with every other net held as the
+finish stage holds the trunks, and so are the held nets whose wires on M1 and M2 cover a used
+spare's pins, which were open when 2.1 was routed. The ECO report lists the used spares, the
+added clock sink and every new, changed and released net, and the ECO writes the list of used
+spares that our own scripts read. Every touched path is in the ``ring_clk`` domain or on the
+ring ports, and the ECO's net timing gives each listed net's worst setup and hold slack at both
+grades.
+
+Release 2.2 is signed off by ``txc_top_1150_freeze`` (869 ps) and ``txc_top_freeze`` (943 ps),
+each with its grade's locked limits and a ``[frozen]`` table that keeps the ports, pins, pin
+order, outline, base layers, clock tree (with the freeze flop as the one added sink) and the
+M8 and M9 wiring of the 2.1 top. Their goals allow no cell added, removed, resized or moved,
+and bound the rerouted nets by the ECO report's count.
