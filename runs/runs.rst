@@ -478,3 +478,15 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0 at every level; LVS pass
      - top 9,265.2 um2, slice 3,427.8 um2
      - ``m8_make_signoff.rst``
+   * - E1
+     - top, both grades, counter freeze ECO
+     - 8c1b728 on the working build of 371efa1's databases
+     - ECO stage on the 2.1 finished top (nine spares of group 26, 26 nets routed); sign-off of
+       ``txc_top_freeze`` and ``txc_top_1150_freeze`` with ``--record``
+     - 869 ps: top +26.6; 943 ps: top +61.3 (sign-off)
+     - 0
+     - top +10.1 (sign-off, FF)
+     - 0
+     - 0; LVS pass
+     - top 9,265.2 um2, no cell added, removed, moved or resized
+     - ``e1_counter_freeze_eco.rst``

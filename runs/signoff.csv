@@ -57,6 +57,36 @@ txc_top_1150,setup_slack_ns,0.026555
 txc_top_1150,synth_cells,36722
 txc_top_1150,timed_endpoints,59707
 txc_top_1150,wire_length_um,688027
+txc_top_1150_freeze,bench_hit_latency_cycles,12
+txc_top_1150_freeze,bench_texels_per_cycle,14.152
+txc_top_1150_freeze,cell_area_um2,9265.17
+txc_top_1150_freeze,core_area_um2,14392.2
+txc_top_1150_freeze,die_area_um2,73080.4
+txc_top_1150_freeze,excepted_endpoints,1144
+txc_top_1150_freeze,exceptions,19
+txc_top_1150_freeze,hold_slack_ns,0.010085
+txc_top_1150_freeze,max_delays_ns,10.869
+txc_top_1150_freeze,period_ns,0.869
+txc_top_1150_freeze,power_mw,280.617
+txc_top_1150_freeze,setup_slack_ns,0.026553
+txc_top_1150_freeze,synth_cells,35643
+txc_top_1150_freeze,timed_endpoints,59712
+txc_top_1150_freeze,wire_length_um,688210
+txc_top_freeze,bench_hit_latency_cycles,12
+txc_top_freeze,bench_texels_per_cycle,14.152
+txc_top_freeze,cell_area_um2,9265.17
+txc_top_freeze,core_area_um2,14392.2
+txc_top_freeze,die_area_um2,73080.4
+txc_top_freeze,excepted_endpoints,1144
+txc_top_freeze,exceptions,19
+txc_top_freeze,hold_slack_ns,0.010085
+txc_top_freeze,max_delays_ns,10.943
+txc_top_freeze,period_ns,0.943
+txc_top_freeze,power_mw,258.942
+txc_top_freeze,setup_slack_ns,0.061305
+txc_top_freeze,synth_cells,35643
+txc_top_freeze,timed_endpoints,59712
+txc_top_freeze,wire_length_um,688210
 txc_top_miss_peak,bench_hit_latency_cycles,12
 txc_top_miss_peak,bench_texels_per_cycle,14.152
 txc_top_miss_peak,cell_area_um2,8919.45
