@@ -50,7 +50,6 @@ ECO_START_DEF := $(FLOW_BUILD)/txc_top/finish.def
 ECO_REPORT := $(ECO_TOP)/eco.rpt
 ECO_SPARES_USED := $(ECO_TOP)/spares_used.tsv
 ECO_OUTPUTS := finish.odb finish.def finish.v finish.spef eco.rpt spares_used.tsv
-$(ECO_REPORT) $(ECO_SPARES_USED): $(ECO_TOP)/finish.odb ;
 
 define eco_links
 	@mkdir -p $(ECO_TOP)
@@ -58,7 +57,12 @@ define eco_links
 	ln -sfn $(abspath $(dir $(RULES_FILE))) $(ECO_FLOW)/rules
 endef
 
+# The views are made by a make whose FLOW_BUILD is this folder, where the
+# flow's own stage rules would build the 2.1 top again over the ECO's. That
+# make gets no rule here, and the stage's files reach it by absolute path,
+# which no rule names.
 ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+$(ECO_REPORT) $(ECO_SPARES_USED): $(ECO_TOP)/finish.odb ;
 $(ECO_TOP)/finish.inputs: $(ECO_START) $(ECO_SCRIPT) $(filter-out $(ECO_SCRIPT),$(wildcard $(ECO_ROOT)/*.tcl)) \
   $(SDC_txc_top) $(SHIFT_SDC_txc_top) $(FLOW_ROOT)/txc_top/setup.tcl $(FLOW_LIB) $(FLOW_ROOT)/scan/stitch.tcl \
   $(FLOW_ROOT)/steps/parasitics.tcl $(FLOW_ROOT)/steps/trunk_jogs.tcl $(FLOW_ROOT)/rules/report.tcl $(SLICE_ABSTRACT) \
@@ -130,7 +134,7 @@ ECO_CHECKS := build/checks/counter_freeze
 # The scripts read SPARES_USED, which the own-script targets set from
 # SPARES_USED_txc_top.
 ECO_USED := SPARES_USED=$(ECO_SPARES_USED)
-ECO_USED_MAKE := SPARES_USED_txc_top=$(ECO_SPARES_USED)
+ECO_USED_MAKE := SPARES_USED_txc_top=$(abspath $(ECO_SPARES_USED))
 ECO_CHECK_VARIABLES := CHECKS_DIR=$(ECO_CHECKS) CHECK_SLICE_NETLIST=$(FLOW_BUILD)/txc_slice/finish.v \
   CHECK_TOP_NETLIST=$(ECO_TOP)/finish.v CHECK_TOP_RTL_LIST=$(ECO_BUILD)/txc_top_rtl.f $(ECO_USED_MAKE)
 
