@@ -5,13 +5,14 @@ Each row is a fault shown in the plan by a concrete case, with its severity, the
 *Copal-TXC plan* and *Copal-TXC interface*, and the test or run that covers it. Rows R1 to R10
 come from the review of the first plan, S1 to S4 from the review of the fixed plan, E1 to
 E6 from the review of the miss peak ECO of release 1.1, E6 found by its bench, G1 to G4
-from the review of the 1.15 GHz grade of release 2.0, and SP1 to SP3 from the review of the
-spare cells of release 2.1. Test
+from the review of the 1.15 GHz grade of release 2.0, SP1 to SP3 from the review of the
+spare cells of release 2.1, and F1 to F3 from the review of the counter freeze of release 2.2.
+Test
 names are the testbench's ``+test=`` runs, which *Verification* describes. The result names
 the run that gave it: bench runs pass within the sign-off of run M5 at both levels, rows E1 to
 E6 within the sign-off of the ECO in run M6 (``runs/m6_make_signoff.rst``), rows G1 to G4
-within run M7 (``runs/m7_make_signoff.rst``) and rows SP1 to SP3 within run M8
-(``runs/m8_make_signoff.rst``).
+within run M7 (``runs/m7_make_signoff.rst``), rows SP1 to SP3 within run M8
+(``runs/m8_make_signoff.rst``) and rows F1 to F3 within run M9 (``runs/m9_make_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -302,4 +303,48 @@ within run M7 (``runs/m7_make_signoff.rst``) and rows SP1 to SP3 within run M8
      - the spare list in the views, with a slack for each group, from the 2.1 routed
        databases
      - pass: slice groups +59.4 to +477.3 ps, top groups +23.6 to +99.2 ps (M8)
-
+   * - F1
+     - The freeze flop, a spare SDFHx1 with D on its new select, CLK on a ``ring_clk`` leaf and
+       SI and QN in the ring chain, is no longer on its tie net. The 2.1 Vt mix reports it, and
+       the used gates, as cells named as spares and wired otherwise, and the chain tracer puts
+       it among false spares, so ``make signoff`` fails its Vt and scan steps on the ECO'd top.
+       Leaving all ``spare_g*`` cells out instead would leave a functional flop unchecked.
+     - high
+     - The ECO writes the list of spares that it used, one row for each connected pin. The
+       spare report, chain tracer and scan shift check, Vt mix, flat timing's unclocked count,
+       the views' constraint check and the CI equivalence proof read it from ``SPARES_USED``:
+       a listed spare is an ordinary cell, a spare on its tie net is left out as in 2.1, and a
+       spare off its tie net that the list leaves out fails, as does a row that the netlist
+       does not match.
+     - each script on the ECO'd top with the list; each seen failing once on a rewired copy of
+       the 2.1 top without its list (*Verification*, section Release 2.2: used spares)
+     - pass: 9 used spares counted and traced in every script, the freeze flop in chain 36
+       (M9); each script failed without the list (scratch runs)
+   * - F2
+     - After a ring reset the first snapshot lands at about G8, and the first packet can be
+       taken at G6. A CTRL write with bit 9 at G6 or G7 freezes the reset zeros, and REQUESTS
+       to MISS_PEAK read 0 while the core counts, against a rule that held values are the
+       core's within 10 ring cycles. During a core reset the snapshots wait, so a freeze set
+       then holds the values from before the reset.
+     - medium
+     - The rule is stated as the shadows' values after the write's edge, with a read's
+       exceptions: zeros before the first snapshot after a ring reset, values from before a
+       core reset while it lasts. The driver sets freeze once STATUS.core_ready reads 1.
+     - ``test=reset`` with freeze written in the first cycle that can take a packet after a
+       core reset alone, a ring reset alone and both; ``test=reset_transfer`` with freeze set
+       on every trial
+     - pass at 869 and 943 ps (M9)
+   * - F3
+     - The used spares' outputs were open when 2.1 was routed, so held nets' M2 wires can
+       cover them, and the router then finds no access point, as release 1.1's ECO did until
+       it released 360 covering nets. The groups nearest the ring node stand where the core
+       slack within 20 um is under 50 ps, so a released core net has no assured room, and
+       the plan set no bound on ``nets_rerouted``.
+     - medium
+     - Held nets whose M1 or M2 wires cover a used spare's pin are released and listed with
+       their paths' worst setup and hold slack at both grades, ``nets_rerouted`` is bounded by
+       a goal that the ECO's report sets, and a released net is timed as a changed path.
+     - the ECO's report and net timing; ``[frozen]`` figures and goals; SIGNOFF PASS at both
+       grades
+     - pass: 1 net released (``_20877_``, a ring read path, setup +4211 ps, hold +89.5 ps at
+       both grades), 26 nets rerouted against a bound of 26 (M9)

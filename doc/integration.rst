@@ -401,6 +401,28 @@ take no added stage: those at the spine's east end from x = 207 um (the miss tab
 ports), those at its west end and around x = 50 to 70 um (the gather and its order pointers)
 and two at the middle (x = 148 um). A change there needs a new base.
 
+Release 2.2: counter freeze
+---------------------------
+
+Release 2.2 adds CTRL[9] ``freeze`` (*Copal-TXC interface*, section Counter freeze) in the
+metal layers alone. The slice is release 2.1's, and the top's cells, places, fill, pins, pin
+order, outline, M8 and M9 are release 2.1's, so the 2.2 top replaces the 2.1 top with no change
+to the chip's floorplan, bumps or power grid. Only the top's GDS and netlist change, in 26 nets
+on M1 to M7 near the ring node, and the top's hand-off views are written again.
+
+The change uses nine cells of spare group 26 (x = 227.1 um, y = 123.3 um), next to the ring
+node. Its ``flop0`` is the freeze register, on the ``ring_clk`` leaf ``clknet_leaf_6_ring_clk``,
+and joins the ring's chain (``scan_in[36]`` to ``scan_out[36]``) as its last flop, so that chain
+is one flop longer and a scan pattern set for it must be regenerated. The group's ``flop1``,
+``buf0`` and ``nand1`` stay free and tied, and every other group is whole. The views carry
+``txc_top.spares_used.tsv``, the ECO's list of used spares (one row for each connected pin), and
+``txc_top.spares.tsv`` marks those nine cells ``used``.
+
+Every path that the change touches is in the ``ring_clk`` domain or starts at a ring port, so
+the port budgets, the core timing and the clock balance point are release 2.1's. The freeze
+register takes ``ring_in_data[9]``, whose minimum input delay is 0, and meets hold at FF with
+the margin that the table of the ECO's record gives.
+
 Port budgets and timing views
 -----------------------------
 

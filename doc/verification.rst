@@ -900,9 +900,9 @@ and the same copy with the flop renamed after that register was proved in 12 s. 
 with a reset (``ready_q``) also found none. The proof of the ECO'd top will therefore not pass
 until the flop that stands for the freeze register can be paired with it, for example by the
 ECO giving that register's name for the proof. The script prints the used spare flops that keep
-their names. The four-state check, the stitcher and the stage's constraint check read no list.
-The four-state check's note counts spare flops by name and would count the used freeze flop
-among them, and the other two run only on the base flow.
+their names. The stitcher and the stage's constraint check read no list, since they run only on
+the base flow. The four-state check reads the list for its note alone, which counts the used
+spare flops apart from the unclocked ones (151 and 1 on the ECO'd top, run E1).
 
 Mutant survivors
 ----------------

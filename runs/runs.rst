@@ -490,3 +490,17 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0; LVS pass
      - top 9,265.2 um2, no cell added, removed, moved or resized
      - ``e1_counter_freeze_eco.rst``
+   * - M9
+     - both, both grades, counter freeze
+     - 6d61b8b, clean checkout
+     - make signoff with ``SIGNOFF_BASE_TOP=no``: SIGNOFF PASS at txc_slice_1150 and
+       txc_top_1150_freeze (release bars), txc_slice and txc_top_freeze; every own script passes
+       on the ECO'd top at 869 ps (flat +24 ps, skew 63 ps, balance point 351.8 ps at SS); 2.1
+       top not signed off again (M8's layout)
+     - 869 ps: slice +60.1, top +26.6; 943 ps: slice +129.0, top +61.3 (sign-off)
+     - 0
+     - slice +9.0, top +10.1 (sign-off, FF)
+     - 0
+     - 0 at every level; LVS pass
+     - top 9,265.2 um2, slice 3,427.8 um2
+     - ``m9_make_signoff.rst``
