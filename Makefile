@@ -59,7 +59,7 @@ SPARES_USED_txc_top ?=
 include tools/tools.mk
 include checks.mk
 include flow/flow.mk
-include eco/counter_freeze/counter_freeze.mk
+include eco/eco.mk
 
 .PHONY: help synth-slice synth-top model test ci signoff
 
@@ -134,8 +134,8 @@ $(eval $(call ci_design,slice,txc_slice,))
 $(eval $(call ci_design,top,txc_top,))
 $(eval $(call ci_design,slice,txc_slice_1150,-1150))
 $(eval $(call ci_design,top,txc_top_1150,-1150))
-$(eval $(call ci_design,eco,txc_top_freeze,,eco-sources))
-$(eval $(call ci_design,eco,txc_top_1150_freeze,-1150,eco-sources))
+$(eval $(call ci_design,eco,$(call eco_config,1060),,eco-sources))
+$(eval $(call ci_design,eco,$(call eco_config,1150),-1150,eco-sources))
 
 ci-place-slice: synth-slice
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW) flow-txc_slice-place
@@ -165,17 +165,18 @@ ci-floorplan: ci-place-slice synth-top
 # SIGN-OFF
 # Both levels of release 2.1 from their sources to GDS, the sign-off command
 # on the slice at each grade and the project's own scripts on it, then the
-# counter freeze ECO on the finished top, its sign-off at each grade, and
-# the own scripts and hand-off views of the ECO'd top with the slice. A step
-# that fails is listed, and the later steps still run where they can. The
-# grade that the flow builds is judged with the release bars, and each top
-# last, after the other grade's run on the same GDS, so that it shows that it
-# takes its own grade's slice run. SIGNOFF_BASE_TOP=no leaves out the runs
-# on release 2.1's top, and the summary names them.
+# ECOs on the finished top, the last one's sign-off at each grade, and the
+# own scripts and hand-off views of its top with the slice. A step that
+# fails is listed, and the later steps still run where they can. The grade
+# that the flow builds is judged with the release bars, and each top last,
+# after the other grade's run on the same GDS, so that it shows that it takes
+# its own grade's slice run. SIGNOFF_BASE_TOP=no leaves out the runs on the
+# tops of earlier releases (2.1, and the ECO that the last one builds on),
+# and the summary names them.
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_BASE_TOP ?= yes
 SIGNOFF_DIR := build/signoff
-SIGNOFF_BASE_TOP_STEPS := signoff-top signoff-top-1150
+SIGNOFF_BASE_TOP_STEPS := signoff-top signoff-top-1150 base-eco-signoff base-eco-signoff-1150
 SIGNOFF_STEPS := flow-slice signoff-slice-1150 signoff-slice flow-top $(if $(filter yes,$(SIGNOFF_BASE_TOP)),$(SIGNOFF_BASE_TOP_STEPS)) \
   rules-slice spares-slice scan-slice four-state-slice floorplan \
   eco-flow eco-net-timing eco-signoff eco-signoff-1150 eco-rules eco-spares eco-flat-timing eco-vt-mix eco-ir-sum eco-scan eco-four-state \
@@ -191,7 +192,7 @@ signoff: synth-slice synth-top
 	  if [[ -f $(SIGNOFF_DIR)/steps/$$step ]]; then echo "PASS $$step"; else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
 	done; \
 	$(if $(filter yes,$(SIGNOFF_BASE_TOP)),,for step in $(SIGNOFF_BASE_TOP_STEPS); do \
-	  echo "NOT RUN $$step (SIGNOFF_BASE_TOP=$(SIGNOFF_BASE_TOP)): release 2.1's top is not signed off in this run"; \
+	  echo "NOT RUN $$step (SIGNOFF_BASE_TOP=$(SIGNOFF_BASE_TOP)): an earlier release's top is not signed off in this run"; \
 	done;) } | tee $(SIGNOFF_DIR)/summary.txt; \
 	! grep -q '^FAIL' $(SIGNOFF_DIR)/summary.txt
 
@@ -219,6 +220,9 @@ signoff-four-state-slice:
 signoff-floorplan:
 	$(MAKE) --no-print-directory flow-check
 
-# Release 2.2: the counter freeze ECO on the finished top of release 2.1.
+# The ECOs on the finished top of release 2.1, and the sign-off of the one
+# that the last builds on.
 $(addprefix signoff-,$(filter eco-%,$(SIGNOFF_STEPS))): signoff-eco-%:
 	$(MAKE) --no-print-directory eco-$*
+signoff-base-eco-signoff signoff-base-eco-signoff-1150: signoff-base-eco-%:
+	$(MAKE) --no-print-directory eco-$* ECO=$(ECO_BASE)

@@ -10,7 +10,7 @@ gds = "build/eco/counter_freeze/flow/txc_top/finish.gds"
 
 # FROZEN
 # BEGIN FROZEN TABLE
-# Written by eco/counter_freeze/frozen.py from the ECO stage's report.
+# Written by eco/lib/frozen.py from the ECO stage's report.
 [frozen]
 start = "build/flow/txc_top/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]

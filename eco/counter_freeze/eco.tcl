@@ -1,22 +1,11 @@
-set eco_dir [file normalize [file dirname [info script]]]
-source [file join $eco_dir .. .. flow txc_top setup.tcl]
-source [file join $flow_dir rules report.tcl]
-source [file join $flow_dir scan stitch.tcl]
-source [file join $eco_dir edit.tcl]
+source [file join [file dirname [info script]] .. lib edit.tcl]
 
 # START
 # The finished top of release 2.1, as its finish stage left it. No cell is
 # added, removed, moved or resized: the change takes spare cells and wires
 # them in the metal layers.
-read_db $::env(ECO_START)
+set start_cells [eco_open $::env(ECO_START)]
 set block [ord::get_db_block]
-set_top_rc
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set start_cells [llength [$block getInsts]]
-global_route -start_incremental
 
 # SHADOW LOADS
 # Every ring shadow takes the snapshot bit through an AO32 whose A2 is the
@@ -223,26 +212,7 @@ eco_connect $data9_xor B $read
 eco_connect $data9_xor Y $new_data9_n
 
 # CLOCK AND SCAN
-# The flop takes the nearest ring_clk leaf and the scan enable of the flop
-# there, and joins the ring chain behind its last flop.
-lassign [eco_nearest_leaf ring_clk $flop] leaf neighbour
-eco_connect $flop CLK $leaf
-eco_connect $flop SE [eco_pin_net $neighbour SE]
-set chain_port {scan_out[36]}
-lassign [eco_chain_end $chain_port] link last
-if {[clock_root_port $last] ne "ring_clk"} {
-  error "ECO chain $chain_port ends at [$last getName], which is not clocked by ring_clk"
-}
-eco_connect $flop SI [eco_pin_net $last QN]
-if {[string match *dbBTerm* $link]} {
-  set link_net [$link getNet]
-  eco_touch $link_net
-  $link disconnect
-  $link connect $freeze_n
-} else {
-  eco_move $link $freeze_n
-}
-puts "ECO [$flop getName] on [$leaf getName] beside [$neighbour getName], chain $chain_port after [$last getName]"
+set chain [eco_ring_flop $flop]
 if {[llength [$block getInsts]] != $start_cells} {
   error "ECO changed the number of cells"
 }
@@ -253,14 +223,6 @@ if {[llength [$block getInsts]] != $start_cells} {
 # and a spare buffer of the same group goes before the AOI where it is
 # short of the flow's margin.
 set flop_name [$flop getName]
-proc eco_hold_slack {pin} {
-  estimate_parasitics -placement
-  set paths [find_timing_paths -path_delay min -to [get_pins $pin] -group_path_count 1]
-  if {[llength $paths] == 0} {
-    error "ECO found no hold path to $pin"
-  }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
-}
 set hold_slack [eco_hold_slack $flop_name/D]
 puts "ECO hold at $flop_name/D [format %.1f $hold_slack] ps before routing"
 if {$hold_slack < $hold_margin} {
@@ -275,33 +237,6 @@ if {$hold_slack < $hold_margin} {
     error "ECO hold at $flop_name/D is short by [format %.1f [expr {$hold_margin - $hold_slack}]] ps with the group's buffer"
   }
 }
-set new_nets [get_nets [dict keys $eco_new_nets]]
-report_checks -path_delay min -through $new_nets -format end -group_path_count 20 > [file join $build_dir eco_place.hold.rpt]
-report_checks -path_delay max -through $new_nets -format end -group_path_count 20 > [file join $build_dir eco_place.setup.rpt]
 
-# ROUTING
-eco_release_covering {M1 M2}
-eco_clear_wires
-global_route -end_incremental
-eco_route eco_route
-source [file join $flow_dir steps trunk_jogs.tcl]
-
-# SAVE
-# Fill and every cell stay as the start left them.
-check_placement
-stage_save finish
-eco_write_used [file join $build_dir spares_used.tsv]
-eco_write_report [file join $build_dir eco.rpt] [list $flop_name] [list $chain_port [$last getName] $flop_name]
-
-# FINAL TIMING
-source [file join $flow_dir steps parasitics.tcl]
-time_on_extraction [file join $build_dir finish.def] [file join $build_dir finish.spef]
-set new_nets [get_nets [dict keys $eco_new_nets]]
-set changed_nets [get_nets [dict keys [eco_changed_nets]]]
-set timing [file join $build_dir eco_finish.timing.rpt]
-set_case_analysis 0 [get_ports scan_en]
-report_checks -path_delay max -through $changed_nets -format end -group_path_count 50 > $timing
-unset_case_analysis [get_ports scan_en]
-report_checks -path_delay min -through $changed_nets -format end -group_path_count 50 >> $timing
-report_checks -path_delay min -to [get_pins $flop_name/D] -digits 1 >> $timing
-stage_timing_report finish
+# ROUTING AND SAVE
+eco_close $flop $chain

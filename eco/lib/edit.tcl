@@ -1,3 +1,22 @@
+source [file join [file dirname [info script]] .. .. flow txc_top setup.tcl]
+source [file join $flow_dir rules report.tcl]
+source [file join $flow_dir scan stitch.tcl]
+
+# START OF THE STAGE
+# The start database with its constraints and routing layers, and the
+# global route opened for the change. Returns the number of cells.
+proc eco_open {start} {
+  read_db $start
+  set_top_rc
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set cells [llength [[ord::get_db_block] getInsts]]
+  global_route -start_incremental
+  return $cells
+}
+
 # NETS OF THE CHANGE
 # Nets that the change creates, and start nets whose pins it changes. Only
 # these, and the held nets whose wires cover a used spare's pins, are routed
@@ -367,9 +386,13 @@ proc eco_route {name} {
 }
 
 # USED SPARES AND REPORT
-proc eco_write_used {path} {
+# The list holds the rows of the ECOs before this one first.
+proc eco_write_used {path {before {}}} {
   set out [open $path w]
   puts $out [join {group cell master pin net} \t]
+  foreach row $before {
+    puts $out $row
+  }
   foreach name [lsort -dictionary [dict keys $::eco_used]] {
     set inst [dict get $::eco_used $name]
     regexp {^spare_g([0-9]+)_} $name -> group
@@ -407,4 +430,73 @@ proc eco_write_report {path sinks chain} {
     }
   }
   close $out
+}
+
+# CLOCK AND SCAN OF A USED SPARE FLOP
+# The flop takes the nearest ring_clk leaf and the scan enable of the flop
+# there, and joins the ring chain behind its last flop. Returns the chain's
+# port and that last flop.
+proc eco_ring_flop {flop} {
+  lassign [eco_nearest_leaf ring_clk $flop] leaf neighbour
+  eco_connect $flop CLK $leaf
+  eco_connect $flop SE [eco_pin_net $neighbour SE]
+  set chain_port {scan_out[36]}
+  lassign [eco_chain_end $chain_port] link last
+  if {[clock_root_port $last] ne "ring_clk"} {
+    error "ECO chain $chain_port ends at [$last getName], which is not clocked by ring_clk"
+  }
+  eco_connect $flop SI [eco_pin_net $last QN]
+  set output [eco_pin_net $flop QN]
+  if {[string match *dbBTerm* $link]} {
+    eco_touch [$link getNet]
+    $link disconnect
+    $link connect $output
+  } else {
+    eco_move $link $output
+  }
+  puts "ECO [$flop getName] on [$leaf getName] beside [$neighbour getName], chain $chain_port after [$last getName]"
+  return [list $chain_port $last]
+}
+
+# Hold at a pin on the placement's estimate, in ps.
+proc eco_hold_slack {pin} {
+  estimate_parasitics -placement
+  set paths [find_timing_paths -path_delay min -to [get_pins $pin] -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "ECO found no hold path to $pin"
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+# END OF THE STAGE
+# Timing of the new nets on the placement, the route of the changed nets,
+# the saved database with its list of used spares and report, and timing on
+# the extraction. Fill and every cell stay as the start left them.
+proc eco_close {flop chain {used_before {}}} {
+  set new_nets [get_nets [dict keys $::eco_new_nets]]
+  report_checks -path_delay min -through $new_nets -format end -group_path_count 20 > [file join $::build_dir eco_place.hold.rpt]
+  report_checks -path_delay max -through $new_nets -format end -group_path_count 20 > [file join $::build_dir eco_place.setup.rpt]
+
+  eco_release_covering {M1 M2}
+  eco_clear_wires
+  global_route -end_incremental
+  eco_route eco_route
+  uplevel #0 [list source [file join $::flow_dir steps trunk_jogs.tcl]]
+
+  check_placement
+  stage_save finish
+  set flop_name [$flop getName]
+  eco_write_used [file join $::build_dir spares_used.tsv] $used_before
+  eco_write_report [file join $::build_dir eco.rpt] [list $flop_name] [concat $chain [list $flop_name]]
+
+  uplevel #0 [list source [file join $::flow_dir steps parasitics.tcl]]
+  time_on_extraction [file join $::build_dir finish.def] [file join $::build_dir finish.spef]
+  set changed_nets [get_nets [dict keys [eco_changed_nets]]]
+  set timing [file join $::build_dir eco_finish.timing.rpt]
+  set_case_analysis 0 [get_ports scan_en]
+  report_checks -path_delay max -through $changed_nets -format end -group_path_count 50 > $timing
+  unset_case_analysis [get_ports scan_en]
+  report_checks -path_delay min -through $changed_nets -format end -group_path_count 50 >> $timing
+  report_checks -path_delay min -to [get_pins $flop_name/D] -digits 1 >> $timing
+  stage_timing_report finish
 }

@@ -51,14 +51,14 @@ def read_report(path):
     return sinks, nets, listed
 
 
-def table(report_path, start):
+def table(report_path, start, change):
     sinks, nets, listed = read_report(report_path)
-    reason = ("added sinks: the spare flops that the counter freeze uses (%s), each clocked from the nearest "
-              "ring_clk leaf in place of its group's tie net" % ", ".join(sinks))
+    reason = ("added sinks: the spare flops that %s uses (%s), each clocked from the nearest "
+              "ring_clk leaf in place of its group's tie net" % (change, ", ".join(sinks)))
     counts = ", ".join("%d %s" % (len(nets[kind]), kind) for kind in NET_KINDS)
     lines = [
         BEGIN_MARK,
-        "# Written by eco/counter_freeze/frozen.py from the ECO stage's report.",
+        "# Written by eco/lib/frozen.py from the ECO stage's report.",
         "[frozen]",
         "start = %s" % json.dumps(start),
         "keep = %s" % json.dumps(KEEP),
@@ -94,11 +94,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="the ECO stage's eco.rpt")
     parser.add_argument("--start", required=True, help="start layout that the table names")
+    parser.add_argument("--change", required=True, help="the change, as the reason names it")
     parser.add_argument("--toml", required=True, action="append", help="a configuration to write; may be repeated")
     parser.add_argument("--check", action="store_true", help="fail if a configuration differs, write nothing")
     arguments = parser.parse_args()
 
-    block = table(arguments.report, arguments.start)
+    block = table(arguments.report, arguments.start, arguments.change)
     stale = []
     for path in arguments.toml:
         text, new_text = replaced(path, block)

@@ -1,13 +1,18 @@
-# COUNTER FREEZE ECO
+# METAL-ONLY ECOS
 # Release 2.2 is the routed top of release 2.1 with the counter freeze made
-# on it in the metal layers alone, from the spare cells of 2.1, and the slice
-# of release 2.1. The release's sources, flow and databases stay as they are.
-# The patches go onto a copy of the sources, and the ECO stage works on a
-# copy of the finished top.
-ECO_ROOT := eco/counter_freeze
-ECO_BUILD := build/eco/counter_freeze
+# on it in the metal layers alone, from the spare cells of 2.1, and release
+# 2.3 is release 2.2's top with the invalidate done repair made the same way.
+# The slice is release 2.1's. Main's sources, flow and databases stay those of
+# release 2.1. Each ECO patches a copy of the sources after the ECOs that it
+# builds on, and its stage works on the finished top of the one before, or of
+# release 2.1. ECO names the ECO that the eco- targets build, the last one
+# unless it is given.
+ECO ?= invalidate_done
+include eco/$(ECO)/settings.mk
+ECO_ROOT := eco/$(ECO)
+ECO_BUILD := build/eco/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(wildcard $(ECO_ROOT)/rtl.patch $(ECO_ROOT)/tb.patch $(ECO_ROOT)/model.patch)
+ECO_PATCHES := $(foreach name,$(ECO_CHAIN),$(wildcard eco/$(name)/rtl.patch eco/$(name)/tb.patch eco/$(name)/model.patch))
 ECO_COPIED := $(sort $(wildcard rtl/*/*.sv rtl/*/*.v tb/*.sv model/*.py model/*.m model/Makefile))
 ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_SYNTH := $(ECO_BUILD)/synth
@@ -39,14 +44,24 @@ $(ECO_SYNTH)/synth.v: $(ECO_SYNTH).inputs
 eco-synth: $(ECO_SYNTH)/synth.v
 
 # ECO STAGE
-# After the release's finish stage, on its database. The slice's folder and
-# the rules of release 2.1 stand beside it, so that the hand-off views can
-# be built from this folder as from the flow's, and the place stage's spare
-# list goes with it for the spare report. A sub-make that takes this folder
-# as its FLOW_BUILD gets the flow's rules for it instead.
+# After the finish stage of release 2.1, or after the stage of the ECO that
+# this one builds on, on that database. The slice's folder and the rules of
+# release 2.1 stand beside it, so that the hand-off views can be built from
+# this folder as from the flow's, and the place stage's spare list goes with
+# it for the spare report. A sub-make that takes this folder as its
+# FLOW_BUILD gets the flow's rules for it instead. The stage also reads the
+# list of spares that the ECOs before it used.
 ECO_SCRIPT := $(ECO_ROOT)/eco.tcl
-ECO_START := $(FLOW_BUILD)/txc_top/finish.odb
-ECO_START_DEF := $(FLOW_BUILD)/txc_top/finish.def
+ECO_STAGE_TCL := $(ECO_SCRIPT) eco/lib/edit.tcl
+ifeq ($(ECO_BASE),)
+ECO_START_TOP := $(FLOW_BUILD)/txc_top
+ECO_SPARES_BEFORE :=
+else
+ECO_START_TOP := build/eco/$(ECO_BASE)/flow/txc_top
+ECO_SPARES_BEFORE := $(ECO_START_TOP)/spares_used.tsv
+endif
+ECO_START := $(ECO_START_TOP)/finish.odb
+ECO_START_DEF := $(ECO_START_TOP)/finish.def
 ECO_REPORT := $(ECO_TOP)/eco.rpt
 ECO_SPARES_USED := $(ECO_TOP)/spares_used.tsv
 ECO_OUTPUTS := finish.odb finish.def finish.v finish.spef eco.rpt spares_used.tsv
@@ -63,7 +78,7 @@ endef
 # which no rule names.
 ifneq ($(FLOW_BUILD),$(ECO_FLOW))
 $(ECO_REPORT) $(ECO_SPARES_USED): $(ECO_TOP)/finish.odb ;
-$(ECO_TOP)/finish.inputs: $(ECO_START) $(ECO_SCRIPT) $(filter-out $(ECO_SCRIPT),$(wildcard $(ECO_ROOT)/*.tcl)) \
+$(ECO_TOP)/finish.inputs: $(ECO_START) $(ECO_SPARES_BEFORE) $(ECO_STAGE_TCL) \
   $(SDC_txc_top) $(SHIFT_SDC_txc_top) $(FLOW_ROOT)/txc_top/setup.tcl $(FLOW_LIB) $(FLOW_ROOT)/scan/stitch.tcl \
   $(FLOW_ROOT)/steps/parasitics.tcl $(FLOW_ROOT)/steps/trunk_jogs.tcl $(FLOW_ROOT)/rules/report.tcl $(SLICE_ABSTRACT) \
   $(FLOW_BUILD)/txc_top/spares.place.tsv
@@ -73,7 +88,7 @@ $(ECO_TOP)/finish.odb: $(ECO_TOP)/finish.inputs
 	rm -f $(addprefix $(@D)/,$(ECO_OUTPUTS))
 	cp $(FLOW_BUILD)/txc_top/spares.place.tsv $(@D)/spares.place.tsv
 	FLOW_BUILD=$(@D) SDC=$(SDC_txc_top) SHIFT_SDC=$(SHIFT_SDC_txc_top) SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) ECO_START=$(ECO_START) \
-	  $(PNR) $(ECO_SCRIPT) > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+	  ECO_SPARES_BEFORE=$(ECO_SPARES_BEFORE) $(PNR) $(ECO_SCRIPT) > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 	@for file in $(ECO_OUTPUTS); do test -s $(@D)/$$file || { echo "eco: the stage wrote no $(@D)/$$file" >&2; exit 1; }; done
 	@grep '^STAGE' $(@D)/finish.log
 
@@ -97,6 +112,15 @@ $(ECO_TOP)/finish.png: $(ECO_TOP)/finish.png.inputs
 	  $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/lib/picture.tcl > $(ECO_TOP)/finish_picture.log 2>&1
 endif
 
+# The ECO that this one builds on is made by a make of its own, which leaves
+# its stage alone when the stage's inputs are unchanged.
+ifneq ($(ECO_BASE),)
+.PHONY: eco-base
+eco-base:
+	$(MAKE) --no-print-directory eco-flow ECO=$(ECO_BASE)
+$(ECO_START) $(ECO_SPARES_BEFORE): eco-base ;
+endif
+
 .PHONY: eco-flow eco-picture
 eco-flow: $(ECO_TOP)/finish.odb $(ECO_TOP)/finish.gds
 eco-picture: $(ECO_TOP)/finish.png
@@ -104,10 +128,10 @@ eco-picture: $(ECO_TOP)/finish.png
 # FROZEN TABLE
 # Both configurations name the added clock sinks and bound the rerouted
 # nets from the stage's report.
-eco_config = txc_top$(GRADE_SUFFIX_$(1))_freeze
+eco_config = txc_top$(GRADE_SUFFIX_$(1))_$(ECO_TAG)
 ECO_CONFIGS := $(foreach grade,$(GRADES),signoff/$(call eco_config,$(grade)).toml)
-ECO_FROZEN := python3 $(ECO_ROOT)/frozen.py --report $(ECO_REPORT) --start $(ECO_START_DEF) \
-  $(addprefix --toml ,$(ECO_CONFIGS))
+ECO_FROZEN := python3 eco/lib/frozen.py --report $(ECO_REPORT) --start $(ECO_START_DEF) \
+  --change "$(ECO_CHANGE)" $(addprefix --toml ,$(ECO_CONFIGS))
 
 .PHONY: eco-frozen-table eco-frozen-check
 eco-frozen-table: $(ECO_TOP)/finish.odb
@@ -128,9 +152,10 @@ eco-signoff-1150: eco-frozen-check $(ECO_TOP)/finish.gds $(ECO_SYNTH)/synth.v
 
 # OWN SCRIPTS ON THE ECO'D TOP
 # At the built grade, with the slice of release 2.1 and its sign-off run.
-# Every script gets the list of the spares that the stage wired. The list
-# names cells of the top, so the slice's own runs never get it.
-ECO_CHECKS := build/checks/counter_freeze
+# Every script gets the list of the spares that the stage and the ECOs
+# before it wired. The list names cells of the top, so the slice's own runs
+# never get it.
+ECO_CHECKS := build/checks/$(ECO)
 # The scripts read SPARES_USED, which the own-script targets set from
 # SPARES_USED_txc_top.
 ECO_USED := SPARES_USED=$(ECO_SPARES_USED)
@@ -184,7 +209,7 @@ eco-floorplan: $(ECO_TOP)/finish.odb $(wildcard $(FLOW_ROOT)/check/*.tcl) $(FLOW
 	@grep '^CHECK' $(ECO_TOP)/check_floorplan.log
 	python3 $(FLOW_ROOT)/power/bump_map.py --check --def $(ECO_TOP)/finish.def --toml signoff/txc_top.common.toml
 
-# HAND-OFF VIEWS OF RELEASE 2.2
+# HAND-OFF VIEWS OF THE ECO'D TOP
 # Built from the ECO's folder as from the flow's: the slice's are those of
 # release 2.1, the top's come from the ECO with its spare lists, and the
 # stage's list of used spares goes beside them.
@@ -200,7 +225,7 @@ eco-views: $(ECO_TOP)/finish.odb $(ECO_TOP)/finish.gds $(RULES_FILE) $(ECO_VIEWS
 $(ECO_VIEWS)/txc_top/txc_top.spares_used.tsv: $(ECO_SPARES_USED) $(ECO_TOP)/finish.odb
 	$(call view_copy,$<,$(ECO_TOP)/finish.odb,$(ECO_TOP)/finish.inputs)
 
-# make views builds the views of both releases.
+# make views builds the views of release 2.1 and of the last ECO's release.
 ifeq ($(VIEWS_DIR),build/views)
 views: eco-views
 endif
@@ -215,10 +240,10 @@ eco-model-compare:
 # Worst setup at SS and hold at FF through each net of the stage's report,
 # for the record.
 ECO_NET_TIMING := $(foreach grade,$(GRADES),$(ECO_TOP)/eco_nets_$(grade).tsv)
-$(ECO_TOP)/eco_nets_%.tsv: $(ECO_TOP)/finish.odb $(ECO_ROOT)/net_timing.tcl
+$(ECO_TOP)/eco_nets_%.tsv: $(ECO_TOP)/finish.odb eco/lib/net_timing.tcl
 	$(need_pnr)
 	FLOW_BUILD=$(ECO_TOP)/net_timing_$* SDC=$(call grade_sdc,txc_top,func,$*) SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
-	  ECO_BUILD_DIR=$(ECO_TOP) ECO_NET_TIMING=$@ $(PNR) $(ECO_ROOT)/net_timing.tcl > $(ECO_TOP)/eco_nets_$*.log 2>&1 \
+	  ECO_BUILD_DIR=$(ECO_TOP) ECO_NET_TIMING=$@ $(PNR) eco/lib/net_timing.tcl > $(ECO_TOP)/eco_nets_$*.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/eco_nets_$*.log; exit 1; }
 	@grep '^ECO NETS' $(ECO_TOP)/eco_nets_$*.log
 
@@ -226,13 +251,13 @@ $(ECO_TOP)/eco_nets_%.tsv: $(ECO_TOP)/finish.odb $(ECO_ROOT)/net_timing.tcl
 eco-net-timing: $(ECO_NET_TIMING)
 
 # PICTURE OF THE CHANGE
-# The ring node's corner, in um, with the routed nets of the change.
-ECO_PICTURE_AREA := 195 95 260 140
-$(ECO_TOP)/freeze.png: $(ECO_TOP)/finish.odb $(ECO_ROOT)/picture.tcl
+# The ring node's corner, in um (ECO_PICTURE_AREA of the ECO's settings),
+# with the routed nets of the change.
+$(ECO_TOP)/change.png: $(ECO_TOP)/finish.odb eco/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_MACROS="$(MACROS_txc_top)" PICTURE_DEF=$(ECO_TOP)/finish.def \
 	  PICTURE_EXTRA_LEF="$(SLICE_ABSTRACT_DIR)/txc_slice.lef" PICTURE_REPORT=$(ECO_REPORT) PICTURE_AREA="$(ECO_PICTURE_AREA)" \
-	  PICTURE_PNG=$@ $(OPENROAD) -gui -no_splash $(ECO_ROOT)/picture.tcl > $(ECO_TOP)/freeze_picture.log 2>&1
-	@test -s $@ || { echo "eco: no picture written, see $(ECO_TOP)/freeze_picture.log" >&2; exit 1; }
+	  PICTURE_PNG=$@ $(OPENROAD) -gui -no_splash eco/lib/picture.tcl > $(ECO_TOP)/change_picture.log 2>&1
+	@test -s $@ || { echo "eco: no picture written, see $(ECO_TOP)/change_picture.log" >&2; exit 1; }
 
-.PHONY: eco-freeze-picture
-eco-freeze-picture: $(ECO_TOP)/freeze.png
+.PHONY: eco-change-picture
+eco-change-picture: $(ECO_TOP)/change.png
