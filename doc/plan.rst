@@ -521,7 +521,9 @@ request and its done flag is clear, it does the following:
 
 The ring node sees done in a snapshot, clears CMD.invalidate, sets STATUS.invalidate_done and
 sends a configuration transfer whose invalidate request is 0. The core clears its done flag
-when it takes that transfer.
+when it takes that transfer. The node sends it before any transfer that requests the next
+invalidate, so a CMD write of 1 that comes after done waits for it and goes out in the transfer
+after.
 
 - A core reset during an invalidate completes it. After reset the core reloads its
   configuration with the invalidate request still 1, performs the invalidate on the already
@@ -568,11 +570,26 @@ reset and are loaded only when a transfer starts. A reset of either domain there
 change a word that the other side may be copying, and the other side sees either the whole old
 word or none of it.
 
-The ring node takes the done flag only from a snapshot requested after the last configuration
-transfer has landed, and it starts a new invalidate only after the transfer that clears the
-previous request has landed. A done flag from before the request can then not be taken for the
-new one. The bounds on transfer and snapshot times are in *Copal-TXC interface*, section
-Configuration and snapshot handshakes.
+The core clears its done flag only when it copies a word whose invalidate request is 0, so
+only such a word can leave a stale done flag behind. After every done, and after a ring reset,
+the ring node therefore owes the core one such word (``clear_owed_q``):
+
+- The first load while the word is owed carries invalidate request 0 whatever CMD.invalidate
+  holds. If CMD.invalidate is 1 at that load, the transfer stays pending, and the request goes
+  out in the next one.
+- The node takes the done flag only while no such word is owed, and only from a snapshot that
+  was requested while no such word was in flight (the node idle, or bit 8 of the word in flight
+  set). Loading such a word voids the snapshots in flight.
+- Other transfers, writes to CTRL among them, leave the snapshots alone, so done reaches STATUS
+  within the snapshot bound whatever is written to CTRL meanwhile.
+- A CMD write of 1 at the edge that sets done is merged into the invalidate just done, as
+  *Copal-TXC interface*, section Invalidate, states. The node then owes no word, and takes the
+  done flag again from the same snapshot.
+
+A done flag from before a request can then never be taken for it. The edge that sets done can
+fall while a CTRL transfer is in flight, and the word with request 0 then follows that transfer.
+The bounds on transfer and snapshot times are in *Copal-TXC interface*, section Configuration
+and snapshot handshakes.
 
 Sustained workload
 ------------------
@@ -1368,3 +1385,68 @@ each with its grade's locked limits and a ``[frozen]`` table that keeps the port
 order, outline, base layers, clock tree (with the freeze flop as the one added sink) and the
 M8 and M9 wiring of the 2.1 top. Their goals allow no cell added, removed, resized or moved,
 and bound the rerouted nets by the ECO report's count.
+
+Release 2.3: invalidate done
+----------------------------
+
+Release 2.3 is release 2.2 with the ring node's done rule of section Ring node and handshakes,
+under which writes to CTRL no longer hold off invalidate_done. It adds no feature and changes no
+other unit.
+
+The change is a second ECO in the metal layers alone, made on release 2.2's finished top as
+release 2.2 was made on 2.1's. It wires one spare flop and ten spare gates and adds, removes,
+moves and resizes no cell, so the base layers, pins, pin order and outline are still release
+2.1's. Its patches and stage are in ``eco/invalidate_done``, applied after those of the
+counter freeze, and ``make`` builds the two ECOs in turn. The ECO finds CMD.invalidate's and
+invalidate_done's next-state gates, the completion's OR5, the gate of the word's invalidate
+bit, the load's OR3, snap_clean's OA332 with the load-or-reset OR2 that it shares with
+snap_fresh, and cfg_pending's OA331, by their structure, and fails if any of them differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Spare
+     - Function
+     - Connection
+   * - ``g26_flop1`` (SDFHx1)
+     - ``clear_owed_q``, set by the ring reset and by a done without a CMD write of 1, cleared
+       by a load
+     - nearest ``ring_clk`` leaf, the scan enable of the flop there, last in the ring chain
+       behind the freeze flop
+   * - ``g41_inv0``, ``g41_inv1``
+     - owed from the flop's QN, the completion from its inverse
+     -
+   * - ``g26_nand1``, ``g41_aoi0``, ``g41_nand0``
+     - next state: ring reset or (completion and no request written) or (owed and no load)
+     - ``ring_in_data[0]`` and the CMD write, the load's inverse, the released reset
+   * - ``g41_nor0``
+     - the word's invalidate bit, request and not owed
+     - B1 of the bit's AO32, in place of the request
+   * - ``g41_nor1``
+     - a load of a word with request 0
+     - the OR2 that clears snap_clean and snap_fresh, in place of the load
+   * - ``g11_aoi0``
+     - a snapshot request is clean: (idle or bit 8 of the word) and the reset released
+     - A2 and A3 of snap_clean's OA332; its B2 and B3 take the load's inverse and the word's
+       new bit
+   * - ``g11_nor0``, ``g11_nor1``
+     - a load that ends the pending transfer: load and not (owed and request)
+     - A2 and A3 of cfg_pending's OA331
+   * -
+     - done waits only while the word is owed
+     - A and B of the completion's OR5 take owed in place of the transfer state and the pending
+       transfer
+
+The groups are taken in order of their distance from those gates, after the free cells of group
+26. Every touched path is in the ``ring_clk`` domain or on the ring ports. The new flop's data
+path from ``ring_in_data[0]``, whose minimum input delay is 0, is timed for hold at FF on the
+placement's estimate before routing. Routing is as release 2.2's: the changed nets, and the held
+nets whose wires on M1 and M2 cover a used spare's pins, with every other net held.
+
+Release 2.3 is signed off by ``txc_top_1150_inv_done`` (869 ps) and ``txc_top_inv_done`` (943
+ps), each with its grade's locked limits and a ``[frozen]`` table that keeps the ports, pins, pin
+order, outline, base layers, clock tree (with the new flop as the one added sink) and the M8
+and M9 wiring of the 2.2 top. Their goals allow no cell added, removed, resized or moved, and
+bound the rerouted nets by the ECO report's count. The stage's list of used spares holds release
+2.2's rows and then its own, and our own scripts read it as they read release 2.2's.
