@@ -904,6 +904,132 @@ their names. The stitcher and the stage's constraint check read no list, since t
 the base flow. The four-state check reads the list for its note alone, which counts the used
 spare flops apart from the unclocked ones (151 and 1 on the ECO'd top, run E1).
 
+Release 2.3: invalidate done
+----------------------------
+
+In release 2.2 the ring node took invalidate_done only from a snapshot requested after the last
+configuration transfer of any kind had landed, and every transfer voided the snapshots in flight.
+Done could therefore come later than the bound of *Copal-TXC interface*, section Configuration
+and snapshot handshakes, and never came while CTRL was written often. The ring node of release
+2.3 sends a word with invalidate 0 after every done, ahead of any word that requests the next
+invalidate, and takes done only from a snapshot requested after that word landed, so other
+transfers no longer hold it off. The bench cases are a patch to the bench in the ECO's folder
+(``eco/invalidate_done/tb.patch``), applied after the counter freeze's, and they join
+``+test=invalidate``.
+
+The bench takes the core's done flag from ``req_ready``, because the core sets the flag one
+core edge before ``req_ready`` rises again. A read of CMD or STATUS taken more than 10 ring
+cycles after that edge must show the invalidate done (CMD.invalidate 0, invalidate_done 1), and
+no read may show it before that edge. Every case reads on each ring edge that its writes leave
+free, and a stream whose packets are not taken on consecutive edges fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Case
+     - Drives
+     - Checks
+   * - lone invalidates
+     - 48 invalidates on the idle block, each 0 to 69 core cycles after the last, with CMD and
+       STATUS read in turn on every edge
+     - the bound on every read, and the worst delay from ``req_ready`` rising to the first
+       read of done
+   * - under CTRL writes
+     - CTRL written with its own value every P ring edges, for P of 3, 4, 5, 6, 8, 10, 12, 16
+       and 20, with CMD or STATUS read on the other edges, four invalidates for each P. The
+       writes stop once done has been read, or 40 ring cycles after the done flag
+     - the bound on every read, and the worst delay for each P
+   * - write of 1 around the done edge
+     - a second write of 1 placed near the done edge that earlier trials found, with STATUS
+       read on every edge before it and STATUS, or STATUS and CMD in turn, after it. A quad of
+       four fresh lines is offered once ``req_ready`` has fallen, so it is taken between the
+       two invalidates. Run without other writes and with CTRL written 2 to 5 edges before
+       the done edge is due, until every placement below has been seen or 60 trials have run
+     - with the write pinned k = 2 or more edges after the done edge, ``req_ready`` falls
+       again, CMD.invalidate and invalidate_done follow the bound of the second done flag from
+       the write on, and the four lines miss afterwards. A merged write invalidates nothing.
+       The case fails unless k = 2, 3 and 4, an unpinned write that starts a second invalidate
+       and a merged write have all been seen, with config_current 0 at the done edge in the
+       run with CTRL
+
+A read at the edge after the done edge pins it when the read before shows 0. A write of 1 at the
+done edge or at the edge after it takes the place of that read, so the ring cannot tell the two
+apart. The bench accepts either a second invalidate or a merge for such a write and judges each
+by its effects. The merge at the done edge (*Copal-TXC interface*, section Invalidate) is
+therefore not checked on its own, and a ring node that started a second invalidate for a write
+at that edge would pass.
+
+The ring master now allows config_current 0 up to the 11th edge, rather than the 10th, after a
+write or done edge that falls inside the window of an earlier one, and after a write taken while
+an invalidate is open whose done edge the reads have not ruled out before it. A transfer is in
+flight there, and the merged one that follows it lands one edge later. *Copal-TXC interface*
+gives the 11th edge without this exception, so that section needs the same change. With the old
+window, ``+test=invalidate`` failed 5 reads at the 11th edge on the 2.2 ring node and 10 on the
+2.3 one (943 ps).
+
+Results, in ring cycles from ``req_ready`` rising to the first read of done, at 943 and 869 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.2
+     - Release 2.3
+   * - lone invalidates, CMD.invalidate 0
+     - 12.93 and 13.03
+     - 9.95 and 10.04
+   * - lone invalidates, invalidate_done 1
+     - 12.94 and 13.04
+     - 9.93 and 10.04
+   * - under CTRL writes, P from 3 to 12
+     - no done while the writes went on, and 48.9 to 61.0 once they had stopped
+     - at most 9.96 and 10.03
+   * - under CTRL writes, P of 16 and 20
+     - 10.92 and 10.93, 11.99 and 13.02
+     - 7.91 and 9.88, 8.00 and 8.97
+   * - latest done edge after the write, under CTRL writes
+     - 62 and 63 edges
+     - 12 and 12 edges
+   * - write around the done edge, pinned at k = 2 to 7
+     - 1, 4, 1, 0, 0, 1 and 2, 1, 4, 3, 2, 2
+     - 3, 1, 3, 3, 2, 0 and 3, 4, 1, 3, 0, 1
+   * - the same with CTRL, config_current 0 at the done edge
+     - none in 60 trials at either period
+     - 2, 1, 4, 1, 1, 0 and 2, 1, 1, 4, 0, 0
+
+On the 2.2 ring node ``+test=invalidate`` fails with 98 errors at 943 ps and 105 at 869 ps, the
+first of each kind being::
+
+  lone invalidate 0: CMD.invalidate reads 1 at ring edge 13033.217 ns, 10.04 ring cycles after the core set its done flag (9.95 after req_ready rose)
+  lone invalidate 1: STATUS.invalidate_done reads 0 at ring edge 13393.217 ns, 10.96 ring cycles after the core set its done flag (10.87 after req_ready rose)
+  invalidate under CTRL writes every 3 edges, 0: CMD.invalidate reads 1 at ring edge 29543.217 ns, 10.98 ring cycles after the core set its done flag (10.89 after req_ready rose)
+
+The writes around the done edge pass on 2.2 without CTRL. With CTRL, done there waits for the
+transfer, so config_current read 1 at every done edge that the reads pinned (17 at 943 ps), and
+the case fails for the placements it did not reach. A copy of the 2.3 ring node that puts the
+request in the word after done as it stands (``cfg_invalidate`` equal to ``cmd_invalidate_q``)
+fails that case 5 times, first with ``the write of 1 taken 4 edges after the done edge started no
+invalidate``, and passes the others.
+
+On the 2.3 ring node the other 11 runs pass at both periods with their cycle counts unchanged,
+and ``+test=invalidate`` fails in one place, which we list as a miss. With a CTRL transfer in
+flight at the done edge, a write of 1 taken before the word with invalidate 0 has been loaded
+waits for that transfer and for the word, and its own transfer follows, three transfers in all.
+STATUS.config_current then reads 0 up to the 14th edge after the write at 943 ps (10 reads past
+the window) and up to the 15th at 869 ps (18 reads). A copy of the ring node that prints its
+loads showed the request reaching the core 11 ring cycles after the write in one such trial,
+past the 8 that section Configuration and snapshot handshakes allows, which the ports do not
+show and the bench does not check. By the same count the worst placement, a write at the edge
+after a done edge that falls where the CTRL transfer is loaded, reads 1 only from the 18th edge
+after the write, with the request in the core about 14 ring cycles after it. The interface
+holds such a write until the clearing word has landed (section Invalidate) but gives
+config_current no window for it. The invalidate itself completes as required in every trial.
+
+The new cases add 48,362 cycles to ``+test=invalidate`` at 943 ps (62,045 in all, about 1 s) and
+50,749 at 869 ps (64,987), so the 12 runs take 7 to 9 s on the RTL.
+
 Mutant survivors
 ----------------
 
