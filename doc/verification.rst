@@ -907,15 +907,11 @@ spare flops apart from the unclocked ones (151 and 1 on the ECO'd top, run E1).
 Release 2.3: invalidate done
 ----------------------------
 
-In release 2.2 the ring node took invalidate_done only from a snapshot requested after the last
-configuration transfer of any kind had landed, and every transfer voided the snapshots in flight.
-Done could therefore come later than the bound of *Copal-TXC interface*, section Configuration
-and snapshot handshakes, and never came while CTRL was written often. The ring node of release
-2.3 sends a word with invalidate 0 after every done, ahead of any word that requests the next
-invalidate, and takes done only from a snapshot requested after that word landed, so other
-transfers no longer hold it off. The bench cases are a patch to the bench in the ECO's folder
-(``eco/invalidate_done/tb.patch``), applied after the counter freeze's, and they join
-``+test=invalidate``.
+The ring node of release 2.3 sends a word with invalidate 0 after every done, ahead of any word
+that requests the next invalidate, and takes done only from a snapshot requested after that word
+landed, so other transfers do not hold it off. The bench cases are a patch to the bench in the
+ECO's folder (``eco/invalidate_done/tb.patch``), applied after the counter freeze's, and they
+join ``+test=invalidate``.
 
 The bench takes the core's done flag from ``req_ready``, because the core sets the flag one
 core edge before ``req_ready`` rises again. A read of CMD or STATUS taken more than 10 ring
@@ -935,6 +931,11 @@ free, and a stream whose packets are not taken on consecutive edges fails.
        STATUS read in turn on every edge
      - the bound on every read, and the worst delay from ``req_ready`` rising to the first
        read of done
+   * - after a CTRL write
+     - 20 invalidates on the idle block, each written 1 to 5 ring edges after a write of CTRL
+       with its own value, with CMD or STATUS read on the edges between and after
+     - the bound on every read, and the fall of ``req_ready`` for a write that meets a
+       transfer in flight
    * - under CTRL writes
      - CTRL written with its own value every P ring edges, for P of 3, 4, 5, 6, 8, 10, 12, 16
        and 20, with CMD or STATUS read on the other edges, four invalidates for each P. The
@@ -960,15 +961,110 @@ by its effects. The merge at the done edge (*Copal-TXC interface*, section Inval
 therefore not checked on its own, and a ring node that started a second invalidate for a write
 at that edge would pass.
 
-The ring master now allows config_current 0 up to the 11th edge, rather than the 10th, after a
-write or done edge that falls inside the window of an earlier one, and after a write taken while
-an invalidate is open whose done edge the reads have not ruled out before it. A transfer is in
-flight there, and the merged one that follows it lands one edge later. *Copal-TXC interface*
-gives the 11th edge without this exception, so that section needs the same change. With the old
-window, ``+test=invalidate`` failed 5 reads at the 11th edge on the 2.2 ring node and 10 on the
-2.3 one (943 ps).
+Configuration windows
+~~~~~~~~~~~~~~~~~~~~~
 
-Results, in ring cycles from ``req_ready`` rising to the first read of done, at 943 and 869 ps:
+The ring master holds STATUS.config_current to the windows of *Copal-TXC interface*, section
+Configuration and snapshot handshakes, in every run. Each write of CTRL or CMD and each done edge
+opens a window, counted in ring edges from the edge that takes the write or sets done. The read
+at the first edge after a write must show 0, and a read of 0 is allowed up to the last edge of
+some open window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Event
+     - Reads of 0 allowed to
+     - Reads 1 from
+   * - write or done edge alone
+     - 10th edge
+     - 11th edge
+   * - write or done edge with a transfer in flight
+     - 11th edge
+     - 12th edge
+   * - CMD write of 1 that may wait for the clearing transfer
+     - 17th edge
+     - 18th edge
+
+The ring cannot see a transfer, so the bench takes one to be in flight at an event that falls
+inside the window of an earlier write or done edge. This is wider than the interface's rule,
+since a transfer that has already landed still counts. A write taken while an invalidate is open
+whose done edge the reads have not ruled out before the write is also taken to meet a transfer,
+because the edge after a done edge may hold the write and no read then shows done. The clearing
+transfer starts at most 7 edges after the done edge, and the ring cannot see it start either.
+Every CMD write of 1 taken 1 to 7 edges after a done edge, as far as the reads bound that edge,
+is therefore given the window of a write that waits, and so is a write of 1 taken near the done
+edge of an open invalidate as above.
+
+The fall of ``req_ready`` shows when the core holds the request (section Invalidate). For each
+write of 1 taken with ``req_ready`` high in ``+test=invalidate`` (the lone invalidates, those
+after a CTRL write and under CTRL writes, and both writes of each trial around the done edge,
+the second one where it starts an invalidate), the core edge that launched the fall must come
+within 8, 9 or 15 ring cycles of the ring edge that took the write, by the class that the ring
+master gives the write, and one core cycle more. A merged write has no fall and is not judged.
+The test fails when a class has no judged write. The case after a CTRL write is there for the
+class with a transfer in flight, which got 3 writes without it at 943 ps, the latest at 6.36 ring
+cycles.
+
+Latest reads of config_current 0 and latest falls of ``req_ready``, at 943 and 869 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Bound
+     - Release 2.2
+     - Release 2.3
+   * - config_current 0, edges after a write or done edge alone
+     - 10
+     - 5 and 5
+     - 5 and 5
+   * - the same with a transfer in flight
+     - 11
+     - 11 and 11
+     - 11 and 11
+   * - the same after a CMD write of 1 that may wait
+     - 17
+     - 11 and 10
+     - 17 and 17
+   * - ``req_ready`` fall, ring cycles after a write of 1 alone
+     - 8 and a core cycle
+     - 2.38 and 2.35
+     - 2.38 and 2.35
+   * - the same with a transfer in flight
+     - 9 and a core cycle
+     - 8.34 and 8.32
+     - 8.35 and 8.33
+   * - the same after a write of 1 that may wait
+     - 15 and a core cycle
+     - 8.35 and 8.32
+     - 14.37 and 14.33
+
+On the 2.3 ring node the bench gave 97 and 92 writes and 109 and 96 done edges a transfer in
+flight, and 44 and 27 writes of 1 the window of a write that waits. It judged the fall of
+``req_ready`` after 130, 22 and 34 writes of the three classes at 943 ps and after 113, 22 and 25
+at 869 ps, and no write of 1 in these cases was taken with ``req_ready`` low. The reads after a
+write that may wait reach the last allowed edge at both periods, and the falls of ``req_ready``
+come within 0.8 ring cycles of their bounds with a transfer in flight and after a write that may
+wait. A window of 11 edges for such writes fails 17 reads at each
+period, at the 12th to 17th edge after the write. On the 2.2 ring node done waits for every
+transfer, so no write of 1 waits for a clearing transfer, and those classed as such show the
+figures of a transfer in flight.
+
+Each limit was seen to fail at 943 ps in ``+test=invalidate`` on a scratch copy of the 2.3 ring
+node that holds every configuration load back by a number of ring edges. Held back by one edge,
+config_current read 0 at the 12th edge after a write with a transfer in flight and at the 18th
+after a write of 1 that may wait, and ``req_ready`` fell 9.29 to 9.34 ring cycles after four
+writes of 1 with a transfer in flight and 15.32 after one that may wait. Held back by six edges,
+config_current read 0 at the 11th edge after a write or done edge alone, and ``req_ready`` fell
+8.36 ring cycles after a lone write of 1. A copy of the bench without the case after a CTRL
+write and without the trials around the done edge judged no write of the other two classes and
+failed for both.
+
+Results of the done bound, in ring cycles from ``req_ready`` rising to the first read of done,
+at 943 and 869 ps:
 
 .. list-table::
    :header-rows: 1
@@ -983,52 +1079,47 @@ Results, in ring cycles from ``req_ready`` rising to the first read of done, at 
    * - lone invalidates, invalidate_done 1
      - 12.94 and 13.04
      - 9.93 and 10.04
+   * - after a CTRL write
+     - 12.94 and 13.01
+     - 9.96 and 9.99
    * - under CTRL writes, P from 3 to 12
-     - no done while the writes went on, and 48.9 to 61.0 once they had stopped
-     - at most 9.96 and 10.03
-   * - under CTRL writes, P of 16 and 20
-     - 10.92 and 10.93, 11.99 and 13.02
-     - 7.91 and 9.88, 8.00 and 8.97
+     - no done while the writes went on, and 48.9 to 60.9 and 48.0 to 60.0 once they had
+       stopped
+     - at most 9.94 and 10.04
+   * - under CTRL writes, P of 16
+     - 11.92 and 13.96
+     - 9.93 and 9.00
+   * - under CTRL writes, P of 20
+     - 11.91 and 8.02
+     - 6.88 and 10.03
    * - latest done edge after the write, under CTRL writes
-     - 62 and 63 edges
+     - 63 and 62 edges
      - 12 and 12 edges
    * - write around the done edge, pinned at k = 2 to 7
-     - 1, 4, 1, 0, 0, 1 and 2, 1, 4, 3, 2, 2
-     - 3, 1, 3, 3, 2, 0 and 3, 4, 1, 3, 0, 1
+     - 1, 1, 2, 0, 1, 0 and 6, 2, 8, 1, 4, 4
+     - 3, 3, 1, 6, 2, 1 and 5, 1, 1, 2, 0, 1
    * - the same with CTRL, config_current 0 at the done edge
      - none in 60 trials at either period
-     - 2, 1, 4, 1, 1, 0 and 2, 1, 1, 4, 0, 0
+     - 1, 5, 1, 1, 2, 0 and 1, 3, 2, 2, 0, 0
 
-On the 2.2 ring node ``+test=invalidate`` fails with 98 errors at 943 ps and 105 at 869 ps, the
-first of each kind being::
+On the 2.2 ring node ``+test=invalidate`` fails with 109 errors at 943 ps and 97 at 869 ps, all
+at the done bound except one at each period for the placements that the run with CTRL did not
+reach. The first of each kind at 943 ps are::
 
   lone invalidate 0: CMD.invalidate reads 1 at ring edge 13033.217 ns, 10.04 ring cycles after the core set its done flag (9.95 after req_ready rose)
   lone invalidate 1: STATUS.invalidate_done reads 0 at ring edge 13393.217 ns, 10.96 ring cycles after the core set its done flag (10.87 after req_ready rose)
-  invalidate under CTRL writes every 3 edges, 0: CMD.invalidate reads 1 at ring edge 29543.217 ns, 10.98 ring cycles after the core set its done flag (10.89 after req_ready rose)
+  invalidate under CTRL writes every 3 edges, 0: CMD.invalidate reads 1 at ring edge 37683.217 ns, 10.99 ring cycles after the core set its done flag (10.89 after req_ready rose)
 
-The writes around the done edge pass on 2.2 without CTRL. With CTRL, done there waits for the
-transfer, so config_current read 1 at every done edge that the reads pinned (17 at 943 ps), and
-the case fails for the placements it did not reach. A copy of the 2.3 ring node that puts the
-request in the word after done as it stands (``cfg_invalidate`` equal to ``cmd_invalidate_q``)
-fails that case 5 times, first with ``the write of 1 taken 4 edges after the done edge started no
-invalidate``, and passes the others.
+With CTRL, done there waits for the transfer, so config_current read 1 at every done edge that the
+reads pinned, and the case fails for the placements it did not reach. A copy of the 2.3 ring node
+that puts the request in the word after done as it stands (``cfg_invalidate`` equal to
+``cmd_invalidate_q``) fails that case 3 times at 943 ps and 4 at 869 ps, first with ``the write of
+1 taken 3 edges after the done edge started no invalidate``, and passes the others.
 
-On the 2.3 ring node the other 11 runs pass at both periods with their cycle counts unchanged,
-and ``+test=invalidate`` fails in one place, which we list as a miss. With a CTRL transfer in
-flight at the done edge, a write of 1 taken before the word with invalidate 0 has been loaded
-waits for that transfer and for the word, and its own transfer follows, three transfers in all.
-STATUS.config_current then reads 0 up to the 14th edge after the write at 943 ps (10 reads past
-the window) and up to the 15th at 869 ps (18 reads). A copy of the ring node that prints its
-loads showed the request reaching the core 11 ring cycles after the write in one such trial,
-past the 8 that section Configuration and snapshot handshakes allows, which the ports do not
-show and the bench does not check. By the same count the worst placement, a write at the edge
-after a done edge that falls where the CTRL transfer is loaded, reads 1 only from the 18th edge
-after the write, with the request in the core about 14 ring cycles after it. The interface
-holds such a write until the clearing word has landed (section Invalidate) but gives
-config_current no window for it. The invalidate itself completes as required in every trial.
-
-The new cases add 48,362 cycles to ``+test=invalidate`` at 943 ps (62,045 in all, about 1 s) and
-50,749 at 869 ps (64,987), so the 12 runs take 7 to 9 s on the RTL.
+On the 2.3 ring node the 12 runs pass at both periods, and the 11 other than ``+test=invalidate``
+keep their cycle counts. The new cases add 61,978 cycles to ``+test=invalidate`` at 943 ps (75,661
+in all) and 57,616 at 869 ps (71,854). That run takes 1 to 2 s, and the 12 runs take 8 to 11 s
+on the RTL at either period.
 
 Mutant survivors
 ----------------

@@ -1,15 +1,21 @@
 --- a/tb/txc_ring_master.sv
 +++ b/tb/txc_ring_master.sv
-@@ -53,12 +53,22 @@ module txc_ring_master
+@@ -53,12 +53,30 @@ module txc_ring_master
    // edge after a write. Reads on consecutive edges pin the done edge; sparser reads allow any
    // edge between their bounds. Before the first core reset the core is undefined, and so is
    // config_current, which is not judged then.
 +  // A write or done edge that falls inside the window of an earlier one meets a transfer in
-+  // flight, and the merged transfer that follows it may land one edge later, so its window
-+  // is 11 edges. So is that of a write taken while an invalidate is open with its done edge
-+  // not ruled out before the write, because the edge after a done edge may hold the write and
-+  // no read then shows done.
++  // flight, and its window is 11 edges. So is that of a write taken while an invalidate is open
++  // with its done edge not ruled out before the write, because the edge after a done edge may
++  // hold the write and no read then shows done.
++  // A CMD write of 1 taken 1 to 7 edges after a done edge can wait for the transfer that clears
++  // the request in the core, which starts at most 7 edges after done, and its window is 17
++  // edges. The ring cannot see that transfer start, so every such write is given 17, and so is
++  // a write of 1 taken near the done edge of an open invalidate as above.
    localparam int WINDOW_EDGES = 10;
++  localparam int IN_FLIGHT_EDGES = 11;
++  localparam int WAIT_EDGES = 17;
++  localparam int CLEAR_START_EDGES = 7;
    localparam int CORE_RELOAD_EDGES = 12;
    longint  write_edges [$];               // edges that took a write of CTRL or CMD
    longint  cmd_write_edges [$];           // edges that took a write of CMD
@@ -18,29 +24,35 @@
 +  longint  write_ends [$];                // first state edge that must read 1, per write
 +  longint  done_ends [$];
 +  bit      write_in_flight [$];
++  bit      write_waits [$];               // a CMD write of 1 that may wait for the clearing transfer
 +  bit      write_near_done [$];           // the open invalidate may have been done before the write
++  bit      write_request [$];             // a CMD write of 1
 +  bit      done_in_flight [$];
    bit      ring_reset_excuse = 1'b1;
    longint  core_excuse_from = -1;
    longint  core_excuse_until = -1;
-@@ -72,6 +82,12 @@ module txc_ring_master
+@@ -72,6 +90,14 @@ module txc_ring_master
    longint  done_edges_exact = 0;          // done edges pinned to one edge by the reads
    longint  done_edges_seen = 0;
    longint  widest_done_bound = 0;
 +  longint  latest_zero = 0;               // latest read of config_current 0, in edges after its write or done edge
 +  longint  latest_zero_in_flight = 0;     // the same where a transfer was in flight at that edge
 +  bit      latest_from_done = 1'b0;       // and that edge set invalidate_done
++  longint  latest_zero_waiting = 0;       // the same after a CMD write of 1 that may wait
 +  longint  latest_zero_outside = 0;       // the same for reads of 0 outside every window
 +  longint  writes_in_flight = 0;
++  longint  writes_waiting = 0;
 +  longint  dones_in_flight = 0;
  
    initial begin
      ring_in_valid = 1'b0;
-@@ -99,17 +115,70 @@ module txc_ring_master
+@@ -99,17 +125,87 @@ module txc_ring_master
    // WINDOW BOOKKEEPING
    function automatic void forget_windows();
      write_edges.delete();
 +    write_near_done.delete();
++    write_request.delete();
++    write_waits.delete();
      cmd_write_edges.delete();
      done_low.delete();
      done_high.delete();
@@ -69,27 +81,43 @@
 +    return inside_window(write_edges, write_ends, write_count, low, high) || inside_window(done_low, done_ends, done_count, low, high);
 +  endfunction
 +
++  // Some done edge among the first done_count may lie 1 to CLEAR_START_EDGES edges before
++  // ring_edge.
++  function automatic bit after_done(longint ring_edge, int done_count);
++    for (int k = done_count - 1; k >= 0; k--) begin
++      if (done_high[k] < ring_edge - CLEAR_START_EDGES)
++        break;
++      if (done_low[k] < ring_edge)
++        return 1'b1;
++    end
++    return 1'b0;
++  endfunction
++
 +  // The windows in time order, writes ahead of a done edge at the same edge.
 +  function automatic void refresh_windows();
 +    int  w;
 +    int  d;
 +    bit  in_flight;
++    bit  waits;
 +    w = 0;
 +    d = 0;
 +    write_ends.delete();
 +    done_ends.delete();
 +    write_in_flight.delete();
++    write_waits.delete();
 +    done_in_flight.delete();
 +    while (w < write_edges.size() || d < done_low.size()) begin
 +      if (d >= done_low.size() || (w < write_edges.size() && write_edges[w] <= done_low[d])) begin
 +        in_flight = write_near_done[w] || met_in_flight(write_edges[w], write_edges[w], w, d);
++        waits = write_request[w] && (write_near_done[w] || after_done(write_edges[w], d));
 +        write_in_flight.push_back(in_flight);
-+        write_ends.push_back(write_edges[w] + WINDOW_EDGES + in_flight);
++        write_waits.push_back(waits);
++        write_ends.push_back(write_edges[w] + (waits ? WAIT_EDGES : in_flight ? IN_FLIGHT_EDGES : WINDOW_EDGES));
 +        w++;
 +      end else begin
 +        in_flight = met_in_flight(done_low[d], done_high[d], w, d);
 +        done_in_flight.push_back(in_flight);
-+        done_ends.push_back(done_high[d] + WINDOW_EDGES + in_flight);
++        done_ends.push_back(done_high[d] + (in_flight ? IN_FLIGHT_EDGES : WINDOW_EDGES));
 +        d++;
 +      end
 +    end
@@ -102,13 +130,12 @@
 +    if (packet.address[7:0] == REG_CTRL || packet.address[7:0] == REG_CMD) begin
        write_edges.push_back(cycle);
 +      write_near_done.push_back(invalidate_open && open_low < cycle);
-+      if (write_near_done[write_near_done.size() - 1] || met_in_flight(cycle, cycle, write_edges.size() - 1, done_low.size()))
-+        writes_in_flight++;
++      write_request.push_back(packet.address[7:0] == REG_CMD && packet.data[0]);
 +    end
      if (packet.address[7:0] == REG_CMD) begin
        cmd_write_edges.push_back(cycle);
        if (packet.data[0] && !invalidate_open) begin
-@@ -118,10 +187,13 @@ module txc_ring_master
+@@ -118,10 +214,29 @@ module txc_ring_master
          open_low = cycle + 1;
        end
      end
@@ -116,14 +143,30 @@
 +    while (write_edges.size() > 64) begin
        void'(write_edges.pop_front());
 +      void'(write_near_done.pop_front());
++      void'(write_request.pop_front());
 +    end
      while (cmd_write_edges.size() > 64)
        void'(cmd_write_edges.pop_front());
 +    refresh_windows();
++    if (packet.address[7:0] == REG_CTRL || packet.address[7:0] == REG_CMD) begin
++      if (write_waits[write_waits.size() - 1])
++        writes_waiting++;
++      else if (write_in_flight[write_in_flight.size() - 1])
++        writes_in_flight++;
++    end
++  endfunction
++
++  // Class of the write taken at ring_edge, as the reads so far place it: 0 alone, 1 with a
++  // transfer in flight, 2 a CMD write of 1 that may wait, -1 for no such write.
++  function automatic int write_class(longint ring_edge);
++    foreach (write_edges[k])
++      if (write_edges[k] == ring_edge)
++        return write_waits[k] ? 2 : write_in_flight[k] ? 1 : 0;
++    return -1;
    endfunction
  
    // The read at edge taken shows done (or CMD.invalidate clear) for the open invalidate.
-@@ -135,6 +207,13 @@ module txc_ring_master
+@@ -135,6 +250,13 @@ module txc_ring_master
      end
      done_low.push_back(open_low);
      done_high.push_back(taken - 1);
@@ -137,7 +180,7 @@
      invalidate_open = 1'b0;
      done_edges_seen++;
      if (taken - 1 == open_low)
-@@ -165,16 +244,49 @@ module txc_ring_master
+@@ -165,25 +287,72 @@ module txc_ring_master
      return core_first_low < 0 || state_edge < core_first_low;
    endfunction
  
@@ -145,6 +188,7 @@
    function automatic bit zero_allowed(longint state_edge);
 +    longint nearest;
 +    bit     in_flight;
++    bit     waits;
 +    bit     allowed;
 +    bit     from_done;
      if (before_core_reset(state_edge) || ring_reset_excuse || in_core_reset(state_edge))
@@ -152,6 +196,7 @@
 +    allowed = 1'b0;
 +    nearest = 0;
 +    in_flight = 1'b0;
++    waits = 1'b0;
 +    from_done = 1'b0;
      foreach (write_edges[k])
 -      if (state_edge >= write_edges[k] && state_edge < write_edges[k] + WINDOW_EDGES)
@@ -160,6 +205,7 @@
 +        allowed = 1'b1;
 +        nearest = write_edges[k];
 +        in_flight = write_in_flight[k];
++        waits = write_waits[k];
 +        from_done = 1'b0;
 +      end
      foreach (done_low[k])
@@ -170,13 +216,16 @@
 +        allowed = 1'b1;
 +        nearest = done_high[k] > state_edge ? state_edge : done_high[k];
 +        in_flight = done_in_flight[k];
++        waits = 1'b0;
 +        from_done = 1'b1;
 +      end
-+    if (allowed && in_flight && state_edge + 1 - nearest > latest_zero_in_flight) begin
++    if (allowed && waits && state_edge + 1 - nearest > latest_zero_waiting)
++      latest_zero_waiting = state_edge + 1 - nearest;
++    if (allowed && !waits && in_flight && state_edge + 1 - nearest > latest_zero_in_flight) begin
 +      latest_zero_in_flight = state_edge + 1 - nearest;
 +      latest_from_done = from_done;
 +    end
-+    if (allowed && !in_flight && state_edge + 1 - nearest > latest_zero)
++    if (allowed && !waits && !in_flight && state_edge + 1 - nearest > latest_zero)
 +      latest_zero = state_edge + 1 - nearest;
 +    if (!allowed) begin
 +      foreach (write_edges[k])
@@ -192,6 +241,25 @@
    endfunction
  
    function automatic string last_events();
+     string text;
+     text = "no write";
+-    if (write_edges.size() != 0)
++    if (write_edges.size() != 0) begin
+       text = $sformatf("last write at edge %0d", write_edges[write_edges.size() - 1]);
+-    if (done_high.size() != 0)
++      if (write_waits[write_waits.size() - 1])
++        text = {text, ", a CMD write of 1 that may wait"};
++      else if (write_in_flight[write_in_flight.size() - 1])
++        text = {text, " with a transfer in flight"};
++    end
++    if (done_high.size() != 0) begin
+       text = {text, $sformatf(", last done edge %0d to %0d", done_low[done_low.size() - 1], done_high[done_high.size() - 1])};
++      if (done_in_flight[done_in_flight.size() - 1])
++        text = {text, " with a transfer in flight"};
++    end
+     return text;
+   endfunction
+ 
 --- a/tb/txc_tb.sv
 +++ b/tb/txc_tb.sv
 @@ -299,6 +299,31 @@ module txc_tb;
@@ -226,7 +294,7 @@
    always @(posedge core_clk) begin
      cycle++;
      if (cycle > watchdog_cycles && !finished) begin
-@@ -3644,6 +3669,425 @@ module txc_tb;
+@@ -3644,6 +3669,508 @@ module txc_tb;
        expect_register(REG_STATUS, 32'h0000_0002, 32'h0000_0003, {"STATUS while the ", where, " waits for fills"});
      endtask
  
@@ -274,6 +342,55 @@
 +      return 1'b0;
 +    endfunction
 +
++    // REQ_READY AFTER A WRITE OF 1
++    // Once the core holds the request, req_ready is low from its next core edge on. The core
++    // edge that launched the fall must therefore come within the bound of the write's class
++    // (alone, with a transfer in flight, or a write that may wait for the clearing transfer)
++    // and one core cycle of the ring edge that took the write. Writes taken while req_ready
++    // was low are counted and not judged.
++    int    ready_bounds [3] = '{8, 9, 15};
++    string ready_classes [3] = '{"alone", "with a transfer in flight", "that may wait"};
++    real   ready_worst [3] = '{-1.0, -1.0, -1.0};
++    int    ready_judged [3] = '{0, 0, 0};
++    int    ready_low_writes = 0;
++
++    function automatic realtime last_before(realtime edges [$], realtime at);
++      realtime last;
++      last = -1.0;
++      foreach (edges[k])
++        if (edges[k] < at)
++          last = edges[k];
++      return last;
++    endfunction
++
++    function automatic void judge_ready_fall(realtime written, longint ring_edge, string where);
++      int      kind;
++      realtime fall;
++      real     delay;
++      if (last_before(ready_falls, written) > last_before(ready_rises, written)) begin
++        ready_low_writes++;
++        return;
++      end
++      kind = ring.write_class(ring_edge);
++      fall = edge_after(ready_falls, written);
++      if (kind < 0) begin
++        fail($sformatf("%s: the ring master kept no window for the write of 1 at ring edge %0d", where, ring_edge));
++        return;
++      end
++      if (fall < 0.0) begin
++        fail($sformatf("%s: req_ready did not fall after the write of 1 at %0.3f ns", where, written));
++        return;
++      end
++      delay = (fall - written) / RING_PERIOD;
++      ready_judged[kind]++;
++      if (delay > ready_worst[kind])
++        ready_worst[kind] = delay;
++      // Half a picosecond covers the rounding of the two times.
++      if (fall - written > ready_bounds[kind] * RING_PERIOD + core_period + 0.0005)
++        fail($sformatf("%s: req_ready fell from the core edge at %0.3f ns, %0.2f ring cycles after the write of 1 %s at %0.3f ns, past %0d ring cycles and a core cycle",
++                       where, fall, delay, ready_classes[kind], written, ready_bounds[kind]));
++    endfunction
++
 +    function automatic bit ctrl_due(int slot, int period);
 +      if (period <= 0)
 +        return 1'b0;
@@ -313,9 +430,10 @@
 +    // been read and 14 reads more. With period above 0, CTRL is written with its own value at
 +    // every period-th edge instead, until done has been read or 30 ring cycles past the bound.
 +    // Gives the ring cycles from req_ready rising to the first read of done, and from the write
-+    // to the edge that set done, as the reads pin it.
++    // to the edge that set done, as the reads pin it. With lead above 0, CTRL is written lead
++    // edges before the write of 1, with reads of offset between.
 +
-+    task automatic done_stream(logic [7:0] offset, int period, string where);
++    task automatic done_stream(logic [7:0] offset, int period, string where, input int lead = 0);
 +      int          tags [$];
 +      bit          writes [$];
 +      packet_t     seen;
@@ -331,12 +449,17 @@
 +      bit          writing;
 +      bit          broken;
 +      int          pinned_edge;
++      longint      write_edge;
 +      last_edge = -1;
 +      first_done = -1.0;
 +      broken = 1'b0;
 +      writing = period > 0;
 +      after = -1;
 +      pinned_edge = -1;
++      if (lead > 0)
++        tags.push_back(ring.post(write_of(REG_CTRL, ctrl_value())));
++      for (int s = 1; s < lead; s++)
++        tags.push_back(ring.post(read_of(offset)));
 +      tags.push_back(ring.post(write_of(REG_CMD, 32'h1)));
 +      writes.push_back(1'b1);
 +      for (slot = 1; slot < 4; slot++) begin
@@ -344,7 +467,10 @@
 +        tags.push_back(ring.post(is_write ? write_of(REG_CTRL, ctrl_value()) : read_of(offset)));
 +        writes.push_back(is_write);
 +      end
++      for (int s = 0; s < lead; s++)
++        await_in_stream(tags.pop_front(), last_edge, seen, taken, where);
 +      await_in_stream(tags.pop_front(), last_edge, seen, written, where);
++      write_edge = last_edge;
 +      void'(writes.pop_front());
 +      while (tags.size() != 0) begin
 +        tag = tags.pop_front();
@@ -380,6 +506,7 @@
 +        fail($sformatf("%s: the invalidate was not read done in %0d ring edges", where, slot));
 +      else
 +        stream_delay = (first_done - flag - core_period) / RING_PERIOD;
++      judge_ready_fall(written, write_edge, where);
 +    endtask
 +
 +    // Lone invalidates on the idle block at random phases, CMD and STATUS read in turn.
@@ -398,6 +525,21 @@
 +      end
 +      $display("NOTE lone invalidates: at most %0.2f ring cycles from req_ready rising to CMD.invalidate 0 and %0.2f to invalidate_done 1 (%0d invalidates, reads on every edge)",
 +               worst[0], worst[1], count);
++    endtask
++
++    // A write of 1 on the idle block 1 to 5 edges after a CTRL write, whose transfer is then in
++    // flight.
++    task automatic invalidates_after_ctrl_write(int count);
++      real worst;
++      worst = -1.0;
++      for (int k = 0; k < count; k++) begin
++        core_cycles(random_below(70));
++        done_stream(k % 2 ? REG_STATUS : REG_CMD, 0, $sformatf("invalidate after a CTRL write, %0d", k), 1 + k % 5);
++        if (stream_delay > worst)
++          worst = stream_delay;
++      end
++      $display("NOTE invalidates after a CTRL write: at most %0.2f ring cycles from req_ready rising to done (%0d invalidates, 1 to 5 edges after the write)",
++               worst, count);
 +    endtask
 +
 +    // CTRL written with its own value every period-th edge while the invalidate waits, with
@@ -470,6 +612,8 @@
 +      realtime     rise;
 +      realtime     fall;
 +      longint      last_edge;
++      longint      first_edge;
++      longint      second_edge;
 +      int          slot;
 +      int          after;
 +      int          first;
@@ -510,10 +654,14 @@
 +        offsets.push_back(kind);
 +        values.push_back(seen.data);
 +        times.push_back(taken);
-+        if (times.size() == 1)
++        if (times.size() == 1) begin
 +          written = taken;
-+        if (kind == 8'hFE)
++          first_edge = last_edge;
++        end
++        if (kind == 8'hFE) begin
 +          second_written = taken;
++          second_edge = last_edge;
++        end
 +        if (!pushed && edge_after(ready_falls, written) >= 0.0) begin
 +          send(quad);
 +          pushed = 1'b1;
@@ -565,6 +713,9 @@
 +      end
 +      if (result.k_low >= 1 && !result.second)
 +        fail($sformatf("%s: the write of 1 taken %0d edges after the done edge started no invalidate", where, result.k_low));
++      judge_ready_fall(written, first_edge, where);
++      if (result.second)
++        judge_ready_fall(second_written, second_edge, {where, ", second write"});
 +      if (result.second) begin
 +        if (quad_taken_time < rise || quad_taken_time > fall)
 +          fail($sformatf("%s: the quad was not taken between the two invalidates", where));
@@ -652,7 +803,7 @@
      task automatic test_invalidate();
        logic [29:0] lines [$];
        logic [31:0] value;
-@@ -3654,7 +4098,8 @@ module txc_tb;
+@@ -3654,7 +4181,8 @@ module txc_tb;
        logic [31:0] held [9];
        realtime     frozen;
        longint      frozen_edge;
@@ -662,7 +813,7 @@
        l2_plain(30);
        for (int k = 0; k < 32; k++)
          lines.push_back(line_of(90 + k / 16, k % 4 + 4 * ((k / 4) % 4), k % 4));
-@@ -3785,8 +4230,24 @@ module txc_tb;
+@@ -3785,8 +4313,31 @@ module txc_tb;
        drain("invalidate started under freeze", 8000);
        check_counters("after the invalidates under freeze");
        check_counters("invalidate");
@@ -674,6 +825,7 @@
 +      l2_plain(30);
 +      wait_config_current("before the done bound");
 +      lone_invalidates(48);
++      invalidates_after_ctrl_write(20);
 +      invalidates_under_ctrl_writes(2);
 +      writes_around_done(1'b0, 60, "write of 1 around the done edge");
 +      writes_around_done(1'b1, 60, "write of 1 around the done edge with CTRL in flight");
@@ -682,8 +834,14 @@
 +      event_name = "write";
 +      if (ring.latest_from_done)
 +        event_name = "done edge";
-+      $display("NOTE config_current: 0 read at most %0d edges after a write or done edge, %0d after a %s that met a transfer in flight (%0d writes and %0d done edges did), %0d outside the windows",
-+               ring.latest_zero, ring.latest_zero_in_flight, event_name, ring.writes_in_flight, ring.dones_in_flight, ring.latest_zero_outside);
++      $display("NOTE config_current: 0 read at most %0d edges after a write or done edge, %0d after a %s that met a transfer in flight (%0d writes and %0d done edges did), %0d after a CMD write of 1 that may wait (%0d writes), %0d outside the windows",
++               ring.latest_zero, ring.latest_zero_in_flight, event_name, ring.writes_in_flight, ring.dones_in_flight, ring.latest_zero_waiting,
++               ring.writes_waiting, ring.latest_zero_outside);
++      $display("NOTE req_ready after a CMD write of 1: fell at most %0.2f ring cycles after the write alone (%0d writes), %0.2f with a transfer in flight (%0d), %0.2f after a write that may wait (%0d); %0d writes taken with req_ready low not judged",
++               ready_worst[0], ready_judged[0], ready_worst[1], ready_judged[1], ready_worst[2], ready_judged[2], ready_low_writes);
++      foreach (ready_judged[k])
++        if (ready_judged[k] == 0)
++          fail($sformatf("no write of 1 %s was judged at req_ready", ready_classes[k]));
        if (ring.done_edges_exact == 0)
          fail("no done edge was pinned to one ring edge, so the window after done was not checked exactly");
      endtask
