@@ -6,13 +6,14 @@ Each row is a fault shown in the plan by a concrete case, with its severity, the
 come from the review of the first plan, S1 to S4 from the review of the fixed plan, E1 to
 E6 from the review of the miss peak ECO of release 1.1, E6 found by its bench, G1 to G4
 from the review of the 1.15 GHz grade of release 2.0, SP1 to SP3 from the review of the
-spare cells of release 2.1, and F1 to F3 from the review of the counter freeze of release 2.2.
-Test
-names are the testbench's ``+test=`` runs, which *Verification* describes. The result names
+spare cells of release 2.1, F1 to F3 from the review of the counter freeze of release 2.2, and
+D1 to D5 from the review of the invalidate done repair of release 2.3. Test names are the
+testbench's ``+test=`` runs, which *Verification* describes. The result names
 the run that gave it: bench runs pass within the sign-off of run M5 at both levels, rows E1 to
 E6 within the sign-off of the ECO in run M6 (``runs/m6_make_signoff.rst``), rows G1 to G4
 within run M7 (``runs/m7_make_signoff.rst``), rows SP1 to SP3 within run M8
-(``runs/m8_make_signoff.rst``) and rows F1 to F3 within run M9 (``runs/m9_make_signoff.rst``).
+(``runs/m8_make_signoff.rst``), rows F1 to F3 within run M9 (``runs/m9_make_signoff.rst``) and
+rows D1 to D5 within run M10 (``runs/m10_make_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +349,57 @@ within run M7 (``runs/m7_make_signoff.rst``), rows SP1 to SP3 within run M8
        grades
      - pass: 1 net released (``_20877_``, a ring read path, setup +4211 ps, hold +89.5 ps at
        both grades), 26 nets rerouted against a bound of 26 (M9)
+   * - D1
+     - A CMD write of 1 taken after done, before the word with invalidate 0 has been loaded,
+       waits for that word. With a CTRL transfer loaded at the done edge and the write at the
+       next edge it takes three transfers: the core holds the request 14.2 ring cycles after
+       the write and config_current reads 1 only from the 18th edge, against 8 ring cycles and
+       the 11th edge.
+     - medium
+     - None in the ring node: the word with invalidate 0 must land before the request, and a
+       transfer takes 7 ring edges. *Copal-TXC interface*, section Configuration and snapshot
+       handshakes, gives such a write its own bounds, 15 ring cycles and the 18th edge.
+     - ``test=invalidate``, a write of 1 around the done edge with CTRL written before it,
+       config_current judged on every read and the fall of ``req_ready`` held to the use
+       bound
+     - pass at 869 and 943 ps (M10)
+   * - D2
+     - Done at an edge that loads a CTRL transfer. The word with invalidate 0 loads 7 edges
+       later, so config_current still reads 0 at the 11th edge after done. Release 2.2 could
+       not reach this, since its done waited for the transfers.
+     - medium
+     - The interface allows config_current 0 up to the 12th edge when another transfer is in
+       flight at the done edge, a transfer loaded at that edge included. Holding the load off
+       at a done edge would take one more spare gate and was not done.
+     - ``test=invalidate`` with CTRL written 2 to 5 edges before the done edge, and the ring
+       master's windows
+     - pass at 869 and 943 ps (M10)
+   * - D3
+     - Not from the change. A write taken at an edge that loads a transfer waits for the next
+       load 7 edges later, so the core holds it 8.2 ring cycles after the write, and
+       config_current reads 0 at the 11th edge.
+     - low
+     - The interface gives 9 ring cycles and the 12th edge when another transfer is in flight
+       at the write.
+     - ``test=invalidate`` under CTRL writes, and the ring master's windows on every STATUS
+       read
+     - pass at 869 and 943 ps (M10)
+   * - D4
+     - The ECO had no bench patch when it was reviewed, so the bench was release 2.2's. It never
+       timed invalidate_done against the core's done flag, never wrote CTRL during an
+       invalidate and never wrote CMD at or just after done, and it passed with D1 to D3
+       present.
+     - medium
+     - ``eco/invalidate_done/tb.patch`` adds these cases to ``test=invalidate`` and times done
+       from the rise of ``req_ready`` as the hold ends.
+     - ``test=invalidate`` at both grades; each new check seen failing on the ring node of
+       release 2.2 (*Verification*, section Release 2.3: invalidate done)
+     - pass at 869 and 943 ps (M10)
+   * - D5
+     - The plan said that every path the change touches is in the ``ring_clk`` domain or on
+       the ring ports, but the ECO adds a load on the QN of ``cfg_data_q[8]``, which crosses
+       into the core under the bound of one core period.
+     - low
+     - The plan and the integration notes name that crossing with its slack.
+     - the ECO's net timing; sign-off's crossings and slack checks
+     - pass: 524.5 ps at 869 ps and 598.5 ps at 943 ps (ECO net timing, M10)

@@ -423,6 +423,30 @@ the port budgets, the core timing and the clock balance point are release 2.1's.
 register takes ``ring_in_data[9]``, whose minimum input delay is 0, and meets hold at FF with
 the margin that the table of the ECO's record gives.
 
+Release 2.3: invalidate done
+----------------------------
+
+Release 2.3 is release 2.2 with the ring node's repaired done rule (*Copal-TXC plan*, section
+Ring node and handshakes), made in the metal layers alone on release 2.2's top. The ring
+registers, the ports and the timing at the ports are unchanged. The slice and the top's cells, places, fill, pins,
+pin order, outline, M8 and M9 are still release 2.1's, so the 2.3 top replaces the 2.2 top as
+that one replaced 2.1's. Only the top's GDS and netlist change, in 37 nets on M1 to M7 near the
+ring node, and the top's hand-off views are written again.
+
+The change uses 12 more spare cells: ``flop1``, ``buf0`` and ``nand1`` of group 26, ``inv0``,
+``inv1``, ``aoi0``, ``nand0``, ``nor0`` and ``nor1`` of group 41 (x = 227.2 um, y = 139.1 um), and
+``aoi0``, ``nor0`` and ``nor1`` of group 11 (x = 227.2 um, y = 106.7 um). The new flop is on the
+``ring_clk`` leaf ``clknet_leaf_6_ring_clk`` and joins the ring's chain behind the freeze flop,
+so that chain is one more flop longer and a scan pattern set for it must be regenerated. Group
+26 has no free cell left, and groups 41 and 11 keep the rest of their cells free and tied.
+The views' ``txc_top.spares_used.tsv`` lists the cells of both ECOs.
+
+Every path that the change makes or rewires is in the ``ring_clk`` domain or starts at a ring
+port, but for the word's invalidate bit, which crosses into the core under the bound of one core
+period with 524.5 ps of slack at 869 ps. The four held core nets that it routed again over used
+spares' pins keep at least 187.2 ps of setup and 21.3 ps of hold slack at 869 ps (the ECO's
+record gives each net at both grades).
+
 Port budgets and timing views
 -----------------------------
 

@@ -1394,7 +1394,7 @@ under which writes to CTRL no longer hold off invalidate_done. It adds no featur
 other unit.
 
 The change is a second ECO in the metal layers alone, made on release 2.2's finished top as
-release 2.2 was made on 2.1's. It wires one spare flop and ten spare gates and adds, removes,
+release 2.2 was made on 2.1's. It wires one spare flop and eleven spare gates and adds, removes,
 moves and resizes no cell, so the base layers, pins, pin order and outline are still release
 2.1's. Its patches and stage are in ``eco/invalidate_done``, applied after those of the
 counter freeze, and ``make`` builds the two ECOs in turn. The ECO finds CMD.invalidate's and
@@ -1414,6 +1414,10 @@ snap_fresh, and cfg_pending's OA331, by their structure, and fails if any of the
        by a load
      - nearest ``ring_clk`` leaf, the scan enable of the flop there, last in the ring chain
        behind the freeze flop
+   * - ``g26_buf0``
+     - the flop's QN, buffered
+     - the loads in groups 41 and 11 and the ring chain's port, which the x1 output alone
+       drove with slews over the limit at SS
    * - ``g41_inv0``, ``g41_inv1``
      - owed from the flop's QN, the completion from its inverse
      -
@@ -1439,10 +1443,13 @@ snap_fresh, and cfg_pending's OA331, by their structure, and fails if any of the
        transfer
 
 The groups are taken in order of their distance from those gates, after the free cells of group
-26. Every touched path is in the ``ring_clk`` domain or on the ring ports. The new flop's data
-path from ``ring_in_data[0]``, whose minimum input delay is 0, is timed for hold at FF on the
-placement's estimate before routing. Routing is as release 2.2's: the changed nets, and the held
-nets whose wires on M1 and M2 cover a used spare's pins, with every other net held.
+26. Every path that the change makes or rewires is in the ``ring_clk`` domain or on the ring
+ports, but for the word's invalidate bit (``cfg_data_q[8]``), whose QN gains a load and crosses
+into the core under the bound of one core period. The new flop's data path from
+``ring_in_data[0]``, whose minimum input delay is 0, is timed for hold at FF on the placement's
+estimate before routing. Routing is as release 2.2's: the changed nets, and the held nets whose
+wires on M1 and M2 cover a used spare's pins, with every other net held. Those held nets are
+core nets, and the ECO's net timing gives their slack at both grades.
 
 Release 2.3 is signed off by ``txc_top_1150_inv_done`` (869 ps) and ``txc_top_inv_done`` (943
 ps), each with its grade's locked limits and a ``[frozen]`` table that keeps the ports, pins, pin

@@ -201,7 +201,7 @@ proc eco_gate {kinds inputs output} {
   } elseif {[string match NAND2* $master] && [llength $inputs] == 1} {
     set inputs [list [lindex $inputs 0] [lindex $inputs 0]]
   }
-  set pins [dict get {INVx2 {A} NAND2x1 {A B} NOR2x1 {A B} AOI22x1 {A1 A2 B1 B2} OAI22x1 {A1 A2 B1 B2}} \
+  set pins [dict get {INVx2 {A} BUFx4 {A} NAND2x1 {A B} NOR2x1 {A B} AOI22x1 {A1 A2 B1 B2} OAI22x1 {A1 A2 B1 B2}} \
     [regsub {_ASAP7.*$} $master {}]]
   foreach pin $pins net $inputs {
     eco_connect $inst $pin $net
@@ -212,14 +212,19 @@ proc eco_gate {kinds inputs output} {
 
 # CLEAR OWED
 # owed = ring reset | (completion & no request written) | (owed & no load)
+# The flop's QN drives only a buffer beside it, since its loads lie in the
+# groups above and below and at the ring chain's port, and the x1 output
+# alone gave them slews over the limit at SS.
 set owed_flop [eco_take flop]
+set owed_q_n [eco_net done_eco_owed_q_n]
 set owed_n [eco_net done_eco_owed_n]
 set owed [eco_net done_eco_owed]
 set complete [eco_net done_eco_complete]
 set request_n [eco_net done_eco_request_n]
 set owed_hold_n [eco_net done_eco_owed_hold_n]
 set owed_next [eco_net done_eco_owed_next]
-eco_connect $owed_flop QN $owed_n
+eco_connect $owed_flop QN $owed_q_n
+eco_gate buf [list $owed_q_n] $owed_n
 eco_gate {inv nand} [list $owed_n] $owed
 eco_gate {inv nand} [list $complete_n] $complete
 eco_gate nand [list $data0 $write_cmd] $request_n
@@ -260,7 +265,7 @@ eco_move [$keep_gate findITerm A2] $keep_load
 eco_move [$keep_gate findITerm A3] $keep_load
 
 # CLOCK AND SCAN
-set chain [eco_ring_flop $owed_flop]
+set chain [eco_ring_flop $owed_flop $owed_n]
 set flop_name [$owed_flop getName]
 puts "ECO spares used: [join [lsort -dictionary [dict keys $eco_used]] {, }]"
 if {[llength [$block getInsts]] != $start_cells} {

@@ -434,9 +434,9 @@ proc eco_write_report {path sinks chain} {
 
 # CLOCK AND SCAN OF A USED SPARE FLOP
 # The flop takes the nearest ring_clk leaf and the scan enable of the flop
-# there, and joins the ring chain behind its last flop. Returns the chain's
-# port and that last flop.
-proc eco_ring_flop {flop} {
+# there, and joins the ring chain behind its last flop, through the given
+# net or else its QN. Returns the chain's port and that last flop.
+proc eco_ring_flop {flop {output ""}} {
   lassign [eco_nearest_leaf ring_clk $flop] leaf neighbour
   eco_connect $flop CLK $leaf
   eco_connect $flop SE [eco_pin_net $neighbour SE]
@@ -446,7 +446,9 @@ proc eco_ring_flop {flop} {
     error "ECO chain $chain_port ends at [$last getName], which is not clocked by ring_clk"
   }
   eco_connect $flop SI [eco_pin_net $last QN]
-  set output [eco_pin_net $flop QN]
+  if {$output eq ""} {
+    set output [eco_pin_net $flop QN]
+  }
   if {[string match *dbBTerm* $link]} {
     eco_touch [$link getNet]
     $link disconnect
