@@ -235,7 +235,8 @@ Resets
 
 Both reset pins are asynchronous and active low. Each is synchronized inside the block, and
 each must meet its minimum length, long enough for every clock, pipeline and handshake it must
-clear. At power-up both are asserted together.
+clear. At power-up both resets are asserted together and may be released in either order. A
+ring reset alone before the first core reset is also allowed.
 
 .. list-table::
    :header-rows: 1

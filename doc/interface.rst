@@ -319,7 +319,7 @@ reset from the top's reset pipeline.
    * - ``core_rst_n``
      - in
      - 1
-     - synchronous reset, active low, registered once inside
+     - synchronous reset, active low, registered once inside, held low for at least 64 cycles
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -424,8 +424,9 @@ Slice rules:
 - Each miss sends one ``miss_`` entry and is counted by one ``evt_miss``. Each hit is counted by
   one ``evt_hit``. Events are registered one-cycle pulses, at most one of each per cycle.
 - ``fill_last`` is set on the second beat of a line to reach the top, whichever its number.
-- ``cfg_invalidate`` is a one-cycle pulse that the top sends only while every slice is idle,
-  at the end of the drain in *Copal-TXC plan*, section Invalidate.
+- ``cfg_invalidate`` is a one-cycle pulse that the top sends at the end of the drain in
+  *Copal-TXC plan*, section Invalidate, only after every slice's ``cfg_idle`` has been high for
+  4 cycles, and the next ``req_valid`` follows at least 5 cycles after the pulse.
 - Payload outputs (``tex_data``, ``miss_set``, ``miss_tag``, ``miss_way``) have no reset and are
   unknown after a reset until their first load.
 - A hit that meets no stall, conflict or fill write shows ``tex_valid`` 6 cycles after the cycle
@@ -488,7 +489,8 @@ Ring registers
      - REQUESTS
      - RO
      - 0
-     - enabled requests in accepted quads
+     - enabled requests of accepted quads, counted when the quad moves from the crossbar's
+       input stage into the slice queues
    * - 0x14
      - HITS
      - RO
@@ -543,10 +545,11 @@ Miss peak
 ---------
 
 MISS_PEAK lets the driver choose miss_limit from a real workload. A miss is outstanding from
-the cycle in which the miss table gives it an id until its last beat is accepted. In every core
-cycle in which the core holds count_enable at 1, the peak takes the number outstanding at the
-end of that cycle if it is larger. A core reset clears the peak, and it lives in the core domain
-like the counters, so a read returns the ring-side shadow under the counters' rules below.
+the cycle in which the miss table gives it an id until the fill router frees its id (section L2
+requests and fills). In every core cycle in which the core holds count_enable at 1, the peak
+takes the number outstanding at the end of that cycle if it is larger. A core reset clears the
+peak, and it lives in the core domain like the counters, so a read returns the ring-side shadow
+under the counters' rules below.
 
 - The peak never exceeds 64, nor the largest miss_limit under which a miss has been allocated
   since the last core reset.
@@ -567,19 +570,28 @@ follows it. Counters, core_ready and the invalidate done flag reach the ring nod
 four-phase handshake, which the node repeats as soon as the previous one has finished. A reset
 of either domain during a transfer leaves the other side with the whole old word or none of it.
 
-While the core is out of reset, two bounds hold:
+While the core is out of reset, and with every synchronizer flop settling in its first cycle,
+these bounds hold:
 
 - The core uses a written CTRL or CMD value from at most 8 ring cycles after the edge that
-  takes the write. STATUS.config_current reads 0 from that edge until the core holds the value
-  and reads 1 again at most 10 ring cycles after the edge.
+  takes the write, or 9 when another transfer is in flight at that edge, because the write then
+  waits for that transfer to finish. A transfer is in flight from the edge that loads it until
+  the node sees its acknowledge low again. STATUS.config_current reads 0 from the write's edge
+  until the core holds the value.
 - The node clears CMD.invalidate itself at the edge that sets invalidate_done, and that change
-  reaches the core by a transfer of its own. STATUS.config_current therefore also reads 0 from
-  that edge for at most 10 ring cycles, with no write from the ring.
+  reaches the core by a transfer of its own, which follows any transfer in flight at that edge.
+  STATUS.config_current therefore also reads 0 from that edge, with no write from the ring. A
+  CMD write of 1 taken after that edge and before that transfer has started waits for it
+  (section Invalidate) and reaches the core within 15 ring cycles.
 - Counted in ring edges, a read taken at the first edge after the write (or after the edge
-  that sets invalidate_done) reads 0, and a read taken at the 11th edge or later reads 1. How
-  long a transfer takes within that window is free.
+  that sets invalidate_done) reads 0. A read taken at the 11th edge or later reads 1, or from
+  the 12th when another transfer was in flight at the write or at the edge that set
+  invalidate_done, and from the 18th after a CMD write of 1 that waits as above. How long a
+  transfer takes within that window is free.
 - While ``core_rst_n`` is low, and for 12 ring cycles after it rises, config_current may read
-  either value.
+  either value. A write whose 8 ring cycles have not passed when ``core_rst_n`` falls, or that
+  is taken while it is low, can reach the core after the ports open, within 9 ring cycles after
+  ``core_rst_n`` rises.
 - A read of a counter, of MISS_PEAK, of core_ready or of invalidate_done returns a value that
   the core held at most 10 ring cycles before the edge that takes the read. The counters,
   core_ready, invalidate_done and, from release 1.1, MISS_PEAK travel in one snapshot word.
@@ -601,7 +613,8 @@ counting meanwhile.
   keep the values that they hold after that edge, which are those of the last snapshot that landed
   at or before it. A snapshot that lands at that very edge is held. While the core is out of
   reset, the held values are therefore all from one core cycle, at most 10 ring cycles before
-  that edge.
+  that edge. A write that sets freeze at the 1st to 10th ring edge after the write that cleared
+  it can hold the values of the earlier freeze.
 - While freeze is 1, snapshots go on landing. STATUS.core_ready and STATUS.invalidate_done keep
   following the core, so an invalidate started or finished under freeze completes as it would
   without it. The counters in the core keep counting under count_enable.
@@ -644,8 +657,10 @@ Invalidate
 #. Software writes 1 to CMD.invalidate. CMD.invalidate reads 1.
 #. Once the core holds the request, ``req_ready`` is low from its next edge on. Quads accepted
    before that are served, with the line contents from before the invalidate or their fills.
-#. When all accepted quads have left on ``tex_`` and no miss is outstanding, all lines become
-   invalid in one cycle and ``req_ready`` may rise again.
+#. When all accepted quads have left on ``tex_``, no miss is outstanding and the fill router
+   has been empty for 4 cycles, all lines become invalid in one cycle and ``req_ready`` may
+   rise again. Beats for ids that are not outstanding therefore hold it off while they keep
+   arriving.
 #. CMD.invalidate reads 0 and STATUS.invalidate_done reads 1.
 
 A request of a quad accepted after the invalidate misses unless an earlier request after the
@@ -703,7 +718,9 @@ after it rises.
 - ``ring_in_ready`` stays low through G5 and rises after G5 or G6, so the first packet after the
   reset is taken at G6 at the earliest and is executed.
 - STATUS.config_current reads 0 and the shadows read 0 until the default transfer and the first
-  snapshot after the reset have landed.
+  snapshot after the reset have landed. With the core out of reset, the first snapshot lands at
+  G8 and config_current reads 1 from G10, each one edge later when a synchronizer flop settles
+  late.
 
 Both resets together clear both domains. A packet sent in the first cycle after a reset ends is
 held by ``ring_in_ready`` and is not lost. A quad offered in the first cycle after the core
@@ -770,7 +787,7 @@ Ordering outcomes
      - The second is marked last and frees the id.
    * - A beat for an id that is not outstanding
      - Accepted, dropped and counted in DROPPED_BEATS. No line, id or other counter changes.
-   * - Two beats with one beat number for one id, or a beat before its request
+   * - Two beats with one beat number for one outstanding id, or a beat before its request
      - Outside the L2's contract. The block does not detect them and the outcome is not
        defined.
    * - Invalidate against traffic

@@ -527,7 +527,8 @@ after.
 
 - A core reset during an invalidate completes it. After reset the core reloads its
   configuration with the invalidate request still 1, performs the invalidate on the already
-  empty cache and reports done.
+  empty cache, or, when the request reaches it after the ports open, on the traffic accepted
+  since, and reports done.
 - A ring reset during an invalidate returns the request to 0 in the default transfer. The core
   finishes the invalidate it has started and holds quads off until it ends. It sets no done
   flag when the default transfer has landed by then, and the ring node ignores a done flag that

@@ -504,3 +504,15 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 0 at every level; LVS pass
      - top 9,265.2 um2, slice 3,427.8 um2
      - ``m9_make_signoff.rst``
+   * - Q1
+     - top RTL, ring node of release 2.3
+     - 124429f patch on release 2.2's sources, probe bench outside the tree
+     - simulation only: the configuration, done and reset bounds of *Copal-TXC interface* at
+       943 and 869 ps, nominal and with every synchronizer one flop longer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``q1_handshake_bounds.rst``
