@@ -72,6 +72,21 @@ txc_top_1150_freeze,setup_slack_ns,0.026553
 txc_top_1150_freeze,synth_cells,35643
 txc_top_1150_freeze,timed_endpoints,59712
 txc_top_1150_freeze,wire_length_um,688210
+txc_top_1150_inv_done,bench_hit_latency_cycles,12
+txc_top_1150_inv_done,bench_texels_per_cycle,14.152
+txc_top_1150_inv_done,cell_area_um2,9265.17
+txc_top_1150_inv_done,core_area_um2,14392.2
+txc_top_1150_inv_done,die_area_um2,73080.4
+txc_top_1150_inv_done,excepted_endpoints,1144
+txc_top_1150_inv_done,exceptions,19
+txc_top_1150_inv_done,hold_slack_ns,0.010085
+txc_top_1150_inv_done,max_delays_ns,10.869
+txc_top_1150_inv_done,period_ns,0.869
+txc_top_1150_inv_done,power_mw,280.618
+txc_top_1150_inv_done,setup_slack_ns,0.026553
+txc_top_1150_inv_done,synth_cells,35260
+txc_top_1150_inv_done,timed_endpoints,59717
+txc_top_1150_inv_done,wire_length_um,688490
 txc_top_freeze,bench_hit_latency_cycles,12
 txc_top_freeze,bench_texels_per_cycle,14.152
 txc_top_freeze,cell_area_um2,9265.17
@@ -87,6 +102,21 @@ txc_top_freeze,setup_slack_ns,0.061305
 txc_top_freeze,synth_cells,35643
 txc_top_freeze,timed_endpoints,59712
 txc_top_freeze,wire_length_um,688210
+txc_top_inv_done,bench_hit_latency_cycles,12
+txc_top_inv_done,bench_texels_per_cycle,14.152
+txc_top_inv_done,cell_area_um2,9265.17
+txc_top_inv_done,core_area_um2,14392.2
+txc_top_inv_done,die_area_um2,73080.4
+txc_top_inv_done,excepted_endpoints,1144
+txc_top_inv_done,exceptions,19
+txc_top_inv_done,hold_slack_ns,0.010085
+txc_top_inv_done,max_delays_ns,10.943
+txc_top_inv_done,period_ns,0.943
+txc_top_inv_done,power_mw,258.944
+txc_top_inv_done,setup_slack_ns,0.060662
+txc_top_inv_done,synth_cells,35260
+txc_top_inv_done,timed_endpoints,59717
+txc_top_inv_done,wire_length_um,688490
 txc_top_miss_peak,bench_hit_latency_cycles,12
 txc_top_miss_peak,bench_texels_per_cycle,14.152
 txc_top_miss_peak,cell_area_um2,8919.45
