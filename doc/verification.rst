@@ -1121,6 +1121,37 @@ keep their cycle counts. The new cases add 61,978 cycles to ``+test=invalidate``
 in all) and 57,616 at 869 ps (71,854). That run takes 1 to 2 s, and the 12 runs take 8 to 11 s
 on the RTL at either period.
 
+Sign-off's mutant draw on the 2.3 top lands three mutants in the ring node, none of them in the
+lines that the repair changes, and all are caught. Seven faulty copies of the repaired ring node,
+each with one of its new terms broken, stand in. We ran the 12 runs on each at 943 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Fault
+     - Result
+   * - every load voids the snapshots (``clear_load`` equal to ``cfg_load``)
+     - caught: done late under CTRL writes every 3 edges
+   * - every snapshot request is clean
+     - caught: invalidate_done read 1 before the core set its done flag
+   * - done taken while the clearing word is owed
+     - caught: a write of 1 3 edges after the done edge started no invalidate
+   * - no pending transfer kept for a request behind the clearing word
+     - caught: no done in 300 ring edges after the second write of 1
+   * - the word's request bit blind to the clearing word
+     - caught: a write of 1 3 edges after the done edge started no invalidate
+   * - ``clear_owed_q`` reset to 0
+     - passes. The word loaded after a ring reset carries request 0 with either value, because
+       it loads before the first edge that can take a packet (G6), and after power-up the core
+       reset clears the core's done flag. No case within the interface tells the two apart.
+   * - a write of 1 at the done edge owes the clearing word too, so it starts a second
+       invalidate instead of merging
+     - passes. A write of 1 at the done edge takes the read slot that would show the done edge,
+       and the merged done reads as it would after a write one edge earlier, which has no
+       further effect. The ring cannot tell such a write from one at the edge after, which
+       starts a second invalidate in both nodes. We list this as a weakness of the bench.
+
 Mutant survivors
 ----------------
 
