@@ -516,3 +516,31 @@ Rows P1 to P5 are not sign-off figures. Row S1 is the sign-off command's own run
      - 
      - 
      - ``q1_handshake_bounds.rst``
+   * - E2
+     - top, both grades, invalidate done ECO
+     - 9633047 to 5a7e2bb on the working build, which rebuilt 371efa1's and 6d61b8b's databases
+       exactly
+     - ECO stage on the 2.2 finished top (twelve spares of groups 26, 41 and 11, 37 nets routed);
+       sign-off of ``txc_top_inv_done`` and ``txc_top_1150_inv_done`` with ``--record``; the
+       first database failed electrical on the new flop's QN slew and took group 26's buffer
+     - 869 ps: top +26.6; 943 ps: top +60.7 (sign-off)
+     - 0
+     - top +10.1 (sign-off, FF)
+     - 0
+     - 0; LVS pass
+     - top 9,265.2 um2, no cell added, removed, moved or resized
+     - ``e2_invalidate_done_eco.rst``
+   * - M10
+     - both, both grades, invalidate done
+     - 6a1455c, clean checkout
+     - make signoff with ``SIGNOFF_BASE_TOP=no``: SIGNOFF PASS at txc_slice_1150 and
+       txc_top_1150_inv_done (release bars), txc_slice and txc_top_inv_done; every own script
+       passes on the ECO'd top at 869 ps (flat +24 ps, skew 63 ps, balance point 351.8 ps at
+       SS); tops of 2.1 and 2.2 not signed off again (M8's and M9's layouts)
+     - 869 ps: slice +60.1, top +26.6; 943 ps: slice +129.0, top +60.7 (sign-off)
+     - 0
+     - slice +9.0, top +10.1 (sign-off, FF)
+     - 0
+     - 0 at every level; LVS pass
+     - top 9,265.2 um2, slice 3,427.8 um2
+     - ``m10_make_signoff.rst``
