@@ -570,8 +570,7 @@ follows it. Counters, core_ready and the invalidate done flag reach the ring nod
 four-phase handshake, which the node repeats as soon as the previous one has finished. A reset
 of either domain during a transfer leaves the other side with the whole old word or none of it.
 
-While the core is out of reset, and with every synchronizer flop settling in its first cycle,
-these bounds hold:
+While the core is out of reset, these bounds hold:
 
 - The core uses a written CTRL or CMD value from at most 8 ring cycles after the edge that
   takes the write, or 9 when another transfer is in flight at that edge, because the write then
@@ -597,6 +596,13 @@ these bounds hold:
   core_ready, invalidate_done and, from release 1.1, MISS_PEAK travel in one snapshot word.
   After a core reset the bound counts from the ring edge that sees ``core_rst_n`` high again.
 
+When synchronizer flops settle late, a write with a transfer in flight is used within 11 ring
+cycles, a CMD write of 1 that waits within 19, and a write around a core reset within 11 after
+``core_rst_n`` rises. config_current then reads 1 from the 15th edge where the list gives the
+12th and from the 23rd where it gives the 18th, and may read either value for 15 ring cycles
+after ``core_rst_n`` rises. A read returns a value that the core held at most 13 ring cycles
+before the edge that takes it. The other bounds hold as stated.
+
 Which quads see a new CTRL value, and which events are counted around a change of count_enable,
 is free within these bounds. During a core reset the shadows keep their last values and the
 transfers wait.
@@ -613,14 +619,16 @@ counting meanwhile.
   keep the values that they hold after that edge, which are those of the last snapshot that landed
   at or before it. A snapshot that lands at that very edge is held. While the core is out of
   reset, the held values are therefore all from one core cycle, at most 10 ring cycles before
-  that edge. A write that sets freeze at the 1st to 10th ring edge after the write that cleared
-  it can hold the values of the earlier freeze.
+  that edge, or 13 when synchronizer flops settle late. A write that sets freeze at the 1st to
+  10th ring edge after the write that cleared it, or to the 13th when synchronizer flops settle
+  late, can hold the values of the earlier freeze.
 - While freeze is 1, snapshots go on landing. STATUS.core_ready and STATUS.invalidate_done keep
   following the core, so an invalidate started or finished under freeze completes as it would
   without it. The counters in the core keep counting under count_enable.
 - A write that clears freeze lets the shadows follow the core again. A read taken at the 11th ring
-  edge after that write or later is held to the bound of section Configuration and snapshot
-  handshakes. A read taken at the 1st to 10th edge may return the held value or a newer one.
+  edge after that write or later, or the 14th when synchronizer flops settle late, is held to
+  the bound of section Configuration and snapshot handshakes. A read taken at an earlier edge
+  may return the held value or a newer one.
 - Freeze never reaches the core. A write to CTRL starts a configuration transfer as before, also
   when it changes freeze alone, and STATUS.config_current keeps its meaning for the fields that
   the core holds.
@@ -719,21 +727,21 @@ after it rises.
   reset is taken at G6 at the earliest and is executed.
 - STATUS.config_current reads 0 and the shadows read 0 until the default transfer and the first
   snapshot after the reset have landed. With the core out of reset, the first snapshot lands at
-  G8 and config_current reads 1 from G10, each one edge later when a synchronizer flop settles
-  late.
+  G8 and config_current reads 1 from G10, each one edge later for every synchronizer flop that
+  settles late.
 
 Both resets together clear both domains. A packet sent in the first cycle after a reset ends is
 held by ``ring_in_ready`` and is not lost. A quad offered in the first cycle after the core
 reset ends waits for ``req_ready``.
 
-At power-up each domain is undefined until its own reset has been asserted once, and the two
-resets may come in either order. Until the first core reset the core's port outputs,
-STATUS.core_ready, STATUS.config_current and the shadows may take any value, and no transfer on
-``req_``, ``tex_``, ``l2_req_`` or ``l2_fill_`` is defined, so the units around the block neither
-send nor take on them. A ring reset alone before that is allowed. The ring registers then take
-their defaults and packets are executed as after any ring reset, and the defaults reach the core
-through the reload after the first core reset. From the end of that reset the rules above hold,
-the bound of 8 ring cycles on the ports opening included.
+At power-up each domain is undefined until its own reset has been asserted once. Both resets are
+asserted together and may be released in either order. Until the first core reset the core's
+port outputs, STATUS.core_ready, STATUS.config_current and the shadows may take any value, and no
+transfer on ``req_``, ``tex_``, ``l2_req_`` or ``l2_fill_`` is defined, so the units around the
+block neither send nor take on them. A ring reset alone before that is allowed. The ring
+registers then take their defaults and packets are executed as after any ring reset, and the
+defaults reach the core through the reload after the first core reset. From the end of that
+reset the rules above hold, the bound of 8 ring cycles on the ports opening included.
 
 Latency and throughput
 ----------------------
